@@ -1,0 +1,193 @@
+=============
+Design review
+=============
+
+The plan's design review worked concrete cases through the plan before any
+design work, and each fault it could show was fixed in the plan. A second
+review of the plan then took the fixed plan through configuration changes,
+long stalls, stream errors and resets. No requirement was eased. The
+status column reads "planned" until the covering test or run passes.
+
+Covering runs named ``+test=NAME`` are runs of the top-level testbench. The
+others are runs of the flow or of the project's own scripts.
+
+
+Findings of the plan's design review
+====================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - With root clock gates keyed to the sequencer's idle state, every gate
+       is closed after a reset with no stream. Units behind the gates miss
+       the reset, a ring write waits for a clock forever, the first feature
+       beat after idle is taken by an unclocked unit, the scale change
+       deadlocks and a detection held by ``det_tready`` repeats.
+     - High
+     - Root gates only on datapath units, each enabled by its own pending
+       work and forced on during reset. Stream front ends, sequencer,
+       bridge, registers and parameter table on the ungated branch.
+       ``tready`` never high while the unit behind it is unclocked.
+     - Four-state reset simulation, ``+test=idle``, ``+test=frames``,
+       ``+test=stall``
+     - planned
+   * - DR-2
+     - With overlaps precomputed a cycle early and the list full, a kept
+       candidate overwrites the oldest entry. The next candidate overlaps
+       only that entry, and its stale overlap bit drops it while the model
+       keeps it.
+     - High
+     - The loop also drops the precomputed bit of the slot just replaced.
+     - ``+test=suppress``, ``+test=random``
+     - planned
+   * - DR-3
+     - A template count lowered from 128 to 64 while a row is at group 12
+       leaves the row unfinished or stops it while the DMA still sends
+       groups 13 to 15. A threshold written mid-frame takes effect at a pass
+       that depends on synchronizer timing, so no model can match.
+     - High
+     - Height, count and enable in shadow registers, copied at the first
+       cell of a frame. Parameter-table writes during a frame refused.
+     - ``+test=config``, ``+test=ring``
+     - planned
+   * - DR-4
+     - A request to an instance held in core reset waits for an acknowledge
+       that never comes and stalls the ring of all four instances. A request
+       in the first ``ring_clk`` cycle after the ring reset is lost.
+     - High
+     - Core reset state synchronized into ``ring_clk`` and answered at once
+       with an error status. The core acts only on a request seen low since
+       its own reset ended. A stated quiet time after ``ring_rst_n``.
+     - ``+test=ring``, ``+test=resets``
+     - planned
+   * - DR-5
+     - With row boundaries taken from the sequencer's counters, the bank
+       swap happens while the last pass still drains, and the sorter reads a
+       bank that the scorer still writes. Clearing the kept list at the
+       input's frame start removes row 127's detections before row 128 is
+       suppressed.
+     - High
+     - Sums tagged with scale, y and a last-pass flag. The scorer's row end
+       swaps the banks. The kept list is cleared on a row with y = 0.
+     - ``+test=frames``
+     - planned
+   * - DR-6
+     - Reloading the 13-cell window at every feature-row change costs 7 to
+       14 cycles, so a pass takes 618 to 660 cycles against 612.
+     - Medium
+     - A load register fills during the current 96 cycles and replaces the
+       window in one cycle.
+     - ``+test=workload`` (``group_cycles`` at most 612)
+     - planned
+   * - DR-7
+     - ``det_tlast`` is not known when a detection is sent, and a row with
+       no detection has no beat to carry it.
+     - Medium
+     - The newest detection is held until the next keep or the row's last
+       decision. An empty row sends one flagged word.
+     - ``+test=suppress``
+     - planned
+   * - DR-8
+     - A dropped ``tmpl_tlast`` shifts every later group for good. With T
+       not a multiple of R, the empty rows of the last group score stale
+       weights.
+     - Medium
+     - A set mark on the first beat of each set, with discarding up to the
+       next mark after an error. Empty rows of the last group masked.
+     - ``+test=templates``
+     - planned
+   * - DR-9
+     - A sum of -18,800,640 and a bias of -2^25 wraps in a 26-bit adder to
+       +14,753,792 and passes any threshold.
+     - Medium
+     - Bias and rounding adds 27 bits wide.
+     - ``+test=score``
+     - planned
+   * - DR-10
+     - The two-by-four line-buffer stack is 168 um tall, and the core falls
+       below that when the cell area is 7% under the estimate. Turned macros
+       would put their M4 supply stripes parallel to the M5 straps.
+     - Medium
+     - Macros never turned. Two rows of four only in a core of at least
+       about 176 um, otherwise one row of eight along the south-west.
+     - Floorplan at the first synthesis, floorplan check
+     - planned
+
+Two figures of the plan were corrected without effect on the design. The
+template refill at half scale takes 6.7 to 7.5% of the template port, and the
+template mapping covers R up to 9. The review found the accumulator width,
+the throughput figure and the 612-cycle goal, the reduced overlap rule, the
+field widths at R = 9, the template and line-buffer read rates, the port
+budgets, the SRAM margins, the sorter timing, the scan balance and the idle
+estimate sound.
+
+
+Cases of a second review of the plan
+====================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - SR-1
+     - With R = 8, T = 128 in use and T = 64 written for the next frame, the
+       next frame's first cell arrives while the sequencer is in group 10 of
+       the old frame's last row. Switching the group count and masks at that
+       moment loses candidates or hangs the row.
+     - High
+     - The set is captured at the frame's first cell and travels with that
+       frame's rows. The sequencer and template input switch only when the
+       frame's output row 0 starts, and the template input waits until the
+       old frame's last set is in.
+     - ``+test=config``
+     - planned
+   * - SR-2
+     - With an unconditional bank swap, a long detection stall lets the
+       scorer overwrite a row of candidates that the sorter has not read.
+     - High
+     - The swap waits until the sorter has finished the other bank, and the
+       scorer, array and sequencer stall meanwhile.
+     - ``+test=stall``
+     - planned
+   * - SR-3
+     - After a bad template group, the next group accepted is not the one
+       that the sequencer needs, so the row never completes.
+     - Medium
+     - The waiting row ends at the failed group with its earlier groups
+       scored. A row-end token closes it, so ``det_tlast`` still appears, and
+       the next row takes the newly marked set.
+     - ``+test=templates``
+     - planned
+   * - SR-4
+     - A reset that asserts asynchronously reaches flip-flops that use it
+       synchronously. A ring reset just before a write is launched can give
+       a request with partly cleared address and data.
+     - High
+     - Two plain flip-flops follow each reset synchronizer, so the reset
+       asserts on a clock edge too. The held handshake address and data
+       have no reset. Both are counted in the minimum reset length.
+     - ``+test=resets``
+     - planned
+   * - SR-5
+     - A frame can start with half of a configuration update that takes two
+       writes, and the half-scale frame of a picture can take an update
+       written during its full-scale frame.
+     - Medium
+     - A COMMIT register arms the set, which is copied in one step and only
+       at the first cell of a full-scale frame.
+     - ``+test=config``, ``+test=ring``
+     - planned

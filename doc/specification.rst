@@ -1,0 +1,582 @@
+=============
+Specification
+=============
+
+The detector slides up to 16R signed templates over a stream of gradient
+feature cells, at every cell position of two pyramid scales, and reports the
+best non-overlapping matches of each cell row. It is one flat ASAP7 block,
+``tcd``, with sixteen SRAM macros and about 82,000 standard cells. The core
+clock ``clk`` runs at 1.5 GHz at the slow corner (SS, 0.63 V, 100 C), and a
+register ring on its own 200 MHz clock ``ring_clk`` configures it. R is the
+number of template rows in the correlation array and the top-level parameter
+``ROWS``. It is planned at 8 (128 templates) and may be set from 2 to 9 once
+the first synthesis has been counted.
+
+The SoC carries four instances, one for each surround camera. Ports, stream
+formats, registers and the bit-exact computation are given in the Interface
+document, and the chip-level view in the Integration notes.
+
+
+Data flow
+=========
+
+Feature cells of 16 unsigned bytes arrive on the west edge, one 8 x 8 pixel
+cell a beat, in raster order. Each feature row is written into its own
+macro of the line buffer. Once six rows are present, the sequencer runs
+passes over them. A pass computes 8R template-position pairs, which are R
+templates (one group) against eight horizontally adjacent positions. It takes
+576 cycles, one for each element of the 6 x 6 x 16 template, and every
+processing element does one multiply-accumulate a cycle.
+
+Templates arrive on the north edge from the SoC's DMA and are written into
+the bank of the template buffer that the array is not reading. Finished sums
+drain east into the scorer, which turns them into scores and writes those at
+or above their threshold into a candidate SRAM. When a row is complete, the
+sort-and-suppress unit picks the best 32 candidates of the row, suppresses
+overlapping ones and sends the survivors out on the east edge.
+
+For each output row y of a scale, the sequencer runs this loop nest::
+
+    for g in 0 .. G-1          G = ceil(T / R) groups of the T programmed templates
+      for b in 0 .. B-1        B = 30 at full scale, 15 at half scale
+        for e in 0 .. 575      e = (dy * 6 + dx) * 16 + c
+
+Groups form the outer loop, so a template bank stays in use for B passes,
+which is 17,280 cycles at full scale and 8,640 at half scale. A group of R
+templates is 72R beats of 64 bits, so the DMA refills the other bank with
+3.3% of the template port's bandwidth at full scale and 6.7% at half scale
+for R = 8 (7.5% at R = 9). The whole template set is streamed once for each
+output row.
+
+As an example, at R = 8 and T = 128 a full-scale output row takes 16 groups
+of 30 passes, which is 276,480 cycles or 184 us at 1.5 GHz.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Unit
+     - Modules
+     - Function
+   * - Feature input
+     - ``tcd_feature_in``
+     - AXI4-Stream slave, frame and row tracking, line-buffer writes
+   * - Line buffer
+     - ``tcd_line_buffer``
+     - Eight ``tcd_sram_256x128`` as a ring of rows, six read while two fill
+   * - Window
+     - ``tcd_window``
+     - 13-cell window of one feature row with a load register, shifted so
+       that lane k always reads cell k
+   * - Template buffer
+     - ``tcd_template_buffer``
+     - Six ``tcd_sram_256x64`` in two banks of three, weight staging for
+       each array row
+   * - Array
+     - ``tcd_array``, ``tcd_pe``
+     - R x 8 processing elements, features systolic along the lanes, weights
+       broadcast across a row
+   * - Scorer
+     - ``tcd_scorer``
+     - Bias, rounded shift, saturation, threshold and candidate writes
+   * - Parameter table
+     - ``tcd_param_table``
+     - Bias, shift and threshold of each of up to 16R templates
+   * - Candidate buffer
+     - ``tcd_candidate_buffer``
+     - Two ``tcd_sram_256x64``, ping-pong by row, overflow counting
+   * - Sort and suppress
+     - ``tcd_sorter``, ``tcd_suppress``
+     - Top 32 of a row, greedy suppression against the kept list
+   * - Detection output
+     - ``tcd_det_out``
+     - AXI4-Stream master with a small output FIFO
+   * - Sequencer
+     - ``tcd_sequencer``
+     - Row, group, block and element counters, stalls and idle detection
+   * - Register ring
+     - ``tcd_ring_node``, ``tcd_reg_bridge``, ``tcd_regs``
+     - Ring node on ``ring_clk``, handshake into the core, registers
+   * - Wrappers
+     - ``tcd_sram_256x128``, ``tcd_sram_256x64``, ``tcd_clock_gate``,
+       ``tcd_sync``, ``tcd_reset_sync``
+     - SRAM macros, ICGx1 clock gate, two-flop synchronizer, reset
+       synchronizer
+
+
+Main sizes
+==========
+
+Accumulator
+-----------
+
+A product of an unsigned byte and a signed byte lies between -32,640
+(255 x -128) and 32,385 (255 x 127). A pass adds 576 of them, so a sum stays
+within 576 x 32,640 = 18,800,640 in magnitude. That is below 2^25 =
+33,554,432, so a 26-bit signed accumulator is exact and never wraps.
+
+Template bank
+-------------
+
+A template is 576 bytes, or 72 words of 64 bits, and a group of R templates
+is 72R words. Template t of a group goes to macro (t mod 3) of its bank, so a
+macro holds at most ceil(R/3) templates. At R = 9 that is three templates or
+216 of its 256 words, which sets the upper end of the range of R. A macro
+then serves at most three array rows. A row consumes eight weights a cycle
+across its lanes in element order, which is one 64-bit word every 8 cycles,
+so a macro is read at most three times in 8 cycles. Each row stages two words,
+one in use and one being fetched.
+
+In the last group, rows r >= T - gR have no template. They are masked and
+never produce a candidate.
+
+Line buffer
+-----------
+
+A full-scale row is 240 cells and a half-scale row 120, both within the
+macro's 256 words. Eight macros hold eight rows. Six are read by the passes
+of one output row while the next two rows fill. A pass reads 13 cells from
+each of its six rows, which is 78 reads in 576 cycles, so only one macro is
+read at a time.
+
+Window
+------
+
+The window holds 13 cells, eight lanes plus the five further cells that the
+template's columns reach. The element order moves to the next feature row
+every 96 cycles (6 dx x 16 channels). A load register takes the next row's 13 cells during the current
+96 cycles and replaces the window in one cycle, so a pass has no bubble at a
+row change. Without it, each of the six row changes would cost 7 to 14 cycles
+and a pass 618 to 660 cycles, which is over the budget derived below.
+
+Positions
+---------
+
+A template fits at x = 0 .. W-6, so a row has 235 positions at full scale
+(W = 240) and 115 at half scale (W = 120). The passes cover 30 and 15 blocks
+of eight lanes. Lanes beyond W-6 in the last block are masked and never
+produce a candidate. Likewise an output row y exists for y = 0 .. H-6, which
+gives 131 output rows in a full-scale frame of 136 rows and 63 in a
+half-scale frame of 68.
+
+Throughput
+----------
+
+The requirement counts 240 x 136 + 120 x 68 = 40,800 positions a frame. At
+16R templates and 30 frames a second, with one pass of 8R pairs every 576
+cycles, the clock must reach
+
+    40,800 x 30 x 16R x 576 / 8R = 1.410 GHz,
+
+whatever R is. At 1.5 GHz a pass may therefore take 576 x 1.5 / 1.410 =
+612.7 cycles on average, row and group turnaround included, which we round
+down to 612. The testbench's
+sustained run prints the measured average as ``FIGURE group_cycles N``, and
+the sign-off goal ``bench_group_cycles`` is at most 612.
+
+The goal is conservative. The rows that are actually computed are
+30 x 131 + 15 x 63 = 4,875 passes a frame for each group, against the 5,100
+that the position count implies, so the true limit is 641 cycles a pass.
+We keep 612 as the goal all the same.
+
+Scorer
+------
+
+One score a cycle drains the 8R sums of a pass in 8R cycles, at most 72,
+well inside a 576-cycle pass. The bias is 26 bits signed. A 26-bit sum plus a
+26-bit bias reaches 18,800,640 + 33,554,432 = 52,355,072 in magnitude, which
+needs 27 bits, so the bias add and the rounding add are 27 bits wide. A
+26-bit adder would wrap the extreme case to +14,753,792 and pass any
+threshold. The rounding constant is at most 2^14 and cannot push a 27-bit
+value past its range.
+
+Candidates
+----------
+
+A candidate is a 64-bit word with score, template ID, x, y and scale, in the
+same format as a detection. Eight bits hold the template ID up to 16R - 1 =
+143 at R = 9, x up to 234 and y up to 249. A candidate bank holds the first
+256 candidates of a row, and later ones are dropped and counted.
+
+
+Scoring and suppression
+=======================
+
+Each pass's sums carry a tag with the scale, the row y and a last-pass flag,
+so row and frame boundaries travel with the data rather than being taken
+from the sequencer's counters. The scorer adds the template's bias, shifts
+right by 0 to 15 with round to nearest and ties toward plus infinity,
+saturates to signed 16 bits and compares with the template's threshold.
+Scores at or above the threshold are written to the row's candidate bank in
+a fixed order. The row-end token that follows the row's last pass swaps the
+candidate banks and starts the sorter. The swap waits until the sorter has
+finished reading the other bank, and the scorer, array and sequencer stall
+meanwhile, so a long stall at the detection port never overwrites a row that
+has not been sorted.
+
+The sorter reads the finished bank and keeps the top 32 in a sorted register
+list. The key is score (higher first), then template ID (lower first), then x
+(lower first), which is a total order within a row. The suppress unit takes
+the 32 in order, one a cycle. A candidate that overlaps a valid entry of the
+16-entry kept list is dropped. Otherwise it is emitted and written into the
+list, over the oldest entry once all 16 are valid. The list is cleared when
+the suppress unit takes a row with y = 0, so it spans the rows of one frame
+and a new frame arriving at the input cannot clear it while older rows are
+still being suppressed. The exact rules, the order of candidates and the
+detection words are given in the Interface document, section Computation.
+
+Overlap rule
+------------
+
+Two boxes overlap when three times their intersection area exceeds the sum
+of their areas. Every box is the 6 x 6 cell footprint of its position, and
+the boxes of one kept list all belong to one scale. For offsets a = ``|dx|``
+and b = ``|dy|`` below 6 the intersection is (6 - a)(6 - b), and the areas
+add up to 72, so the rule reads (6 - a)(6 - b) > 24.
+
+* a = 0 needs 6 - b > 4, so b <= 1.
+* a = 1 needs 5 (6 - b) > 24, so 6 - b >= 5 and b <= 1.
+* a >= 2 needs (6 - b) > 6, which never holds.
+
+The rule therefore holds exactly when ``|dx| <= 1`` and ``|dy| <= 1``. The
+boundary cases a = 2, b = 0 and a = 0, b = 2 give an intersection of exactly 24 and do
+not overlap. The RTL compares in the reduced form and the reference model
+evaluates the area rule, so the testbench checks the reduction.
+
+Keep loop
+---------
+
+The keep decision is made for one candidate a cycle. The kept flags, a 16-way
+OR of overlap bits and the list write form a single-cycle loop, and this
+loop, not the array, sets the clock. We compute the overlaps against the
+stored entries a cycle early. The loop then only adds a compare against the
+entry written in the previous cycle and drops the precomputed bit of the slot
+that this write replaced. The second part matters once the list is full,
+because the next candidate may overlap only the evicted entry and must then
+be kept. The loop gets its own placement region beside the sorter, and its
+paths are checked first at every placement.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 0.66667 ns
+     - 10 ns
+     - 20 ps
+     - 8 ps
+   * - ``ring_clk``
+     - 5 ns
+     - 10 ns
+     - 150 ps
+     - 8 ps
+
+The two clocks are asynchronous in mode ``func``. Every control signal
+between them passes through ``tcd_sync``, and the address and data of the
+ring handshake are held stable while the other side reads them. In mode
+``shift`` the tester drives both clocks at 100 MHz from one source, so the
+constraints time them together, and a scan chain that passes from one domain
+to the other does so through a lockup latch. ``scan_en`` is 0 by case
+analysis in ``func`` and 1 in ``shift``. In ``func`` the scan outputs are only
+observed while shifting, so their paths are cut with a commented false path.
+There is no other mode.
+
+Scan is full, in 16 chains whose lengths are balanced within 5%. The RTL
+carries the scan ports with ``scan_out`` tied low, and the flow inserts the
+scan flip-flops and stitches the chains.
+
+
+Resets
+======
+
+``rst_n`` and ``ring_rst_n`` are asynchronous, active-low inputs. Each goes
+to a ``tcd_reset_sync`` in its own domain, which holds two flip-flops with
+asynchronous clear followed by two plain flip-flops. These are the only
+asynchronous flip-flops in the block, because the scan flip-flops of ASAP7
+have no asynchronous reset. All other logic uses the synchronized reset
+synchronously. The two plain flip-flops make the reset assert on a clock
+edge as well as release on one, so a flip-flop that uses it synchronously
+never sees a reset edge in the middle of a cycle. The held address and data
+flip-flops of the ring handshake have no reset, so they stay stable while
+the other side is reset.
+
+A core reset alone clears the datapath, the streams, the registers and the
+parameter table, and holds ``feat_tready``, ``tmpl_tready`` and
+``det_tvalid`` low. Meanwhile the ring node answers every request for this
+instance at once with the status for a core in reset. A ring reset alone
+clears the ring node and the ring side of the handshake and leaves the
+configuration as it was. When both are asserted together, each clears its
+own domain, and they may be released in either order. The observable effects
+are listed in the Interface document, section Resets.
+
+The minimum lengths follow from the synchronizers and the handshake. The core
+needs only four ``clk`` edges for its reset to act everywhere, two in the
+reset pipeline, one for the root gates' enable registers to open and one for
+the flip-flops behind the gates to take the reset. The ring node must also
+see the core reset through its own two-flop synchronizer on ``ring_clk``, or
+a request that the core loses in the reset would wait for an acknowledge
+forever. That takes up to four
+``ring_clk`` cycles, which are 30 ``clk`` cycles in ``func``, and we round the
+core reset up to 32 ``clk`` cycles. A ring reset needs four ``ring_clk``
+cycles for its own synchronizer and pipeline. The core side must see the
+request fall and drop its acknowledge, which takes about four ``clk`` cycles,
+and we double that to eight. After ``ring_rst_n`` rises, the node leaves
+reset four ``ring_clk`` edges later, and the ring master stays quiet for eight
+cycles to cover that and the acknowledge of an access that was in flight.
+
+
+Clock gating
+============
+
+Clock gating has two levels. The datapath units each get a gate near the root
+of ``clk``. Its enable is the unit's own ``wake`` level, which is high at
+least one cycle before every edge that the unit needs and while it holds
+work, and an upstream unit may raise it ahead of handing work over. The
+enable is registered in a flip-flop directly beside the gate, so it arrives
+early against the 667 ps period, and it is forced on while the core is in
+reset so that every flip-flop behind the gate takes the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Root gate
+     - Units behind it
+     - Woken by
+   * - Line-buffer read
+     - Line-buffer read side and window
+     - The sequencer, ahead of a pass
+   * - Template read
+     - Template read side and weight staging
+     - The sequencer, ahead of a pass
+   * - Array
+     - ``tcd_array``
+     - The sequencer, ahead of a pass, and its own drain
+   * - Scorer
+     - ``tcd_scorer``
+     - ``drain_wake`` from the front end
+   * - Candidate buffer
+     - ``tcd_candidate_buffer``
+     - The scorer's writes and the sorter's reads
+   * - Sorter
+     - ``tcd_sorter``
+     - A finished candidate bank
+   * - Suppress
+     - ``tcd_suppress``
+     - The sorter's list
+
+The feature and template inputs, the sequencer, the register bridge, the
+registers, the parameter table and the detection output stay on the ungated
+branch, because the first beat of a stream or a ring request cannot be
+predicted a cycle ahead. A ``tready`` is never high while the logic that
+takes its beat is not clocked. The SRAM macros run on the ungated clock with
+their chip enable low when unused. Inside every unit, synthesis infers the
+fine-grained gates. Every gate is an ICGx1 behind ``tcd_clock_gate`` with its
+test enable on ``scan_en``.
+
+Standard-cell power with the clocks running and no stream must stay at or
+below 15% of the sustained run's. The plan's design review estimated about 5%
+with this structure.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+Utilization is the synthesized cell area, scan flip-flops included and taps
+and fill excluded, plus the macro area, over the core area. The outline is a
+rectangle of 1.5:1 (width to height) at 62% starting utilization. For a cell
+area A\ :sub:`cells` the core area is (A\ :sub:`cells` + 16,850 um\ :sup:`2`)
+/ 0.62, its height is the square root of that area over 1.5, and its width is
+1.5 times the height.
+
+The macros cover 16,850 um\ :sup:`2`, eight of 16.72 x 84 um and eight of
+16.72 x 42 um. With the plan's estimate of 11,500 um\ :sup:`2` of cells, the
+core area is 45,726 um\ :sup:`2` and the core about 262 x 175 um. The first
+synthesis replaces this estimate, and the outline is then fixed at RTL
+freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan's estimate
+     - First synthesis
+   * - Cell area
+     - 11,500 um\ :sup:`2`
+     - *to be entered from the first synthesis*
+   * - Core area at 62%
+     - 45,726 um\ :sup:`2`
+     - *to be entered from the first synthesis*
+   * - Core width x height
+     - 262 x 175 um
+     - *to be entered from the first synthesis*
+   * - Line-buffer arrangement
+     - One row of eight
+     - *to be entered from the first synthesis*
+
+Macro placement
+---------------
+
+The floorplan follows the data flow from west to east.
+
+* The line buffer stands along the west edge as two rows of four 84 um tall
+  macros. The stack is 168 um tall and needs a core of at least about 176 um.
+  If the outline is shorter, the eight macros go in one row along the
+  south-west instead. At the plan's estimate the core is 175 um tall, so the
+  single row applies there, and the first synthesis decides.
+* The template buffer stands along the north edge in pairs whose pin edges
+  face a shared channel, above the array's template columns.
+* The array is in the middle. Template rows run north to south, so each row's
+  weights come down from the template buffer and are broadcast across the
+  eight lanes. The lanes run west to east and carry features from the window
+  toward the scorer.
+* The scorer, the parameter table and the two candidate macros are at the
+  east side, followed by sort, suppress and the detection port at the east
+  edge.
+* The ring node and register bridge are at the south edge beside the ring
+  pins, and the clock root is near the middle of the south edge, east of the
+  line buffer when that stands in one row.
+
+The macros are never turned. Their M4 supply stripes must stay horizontal so
+that M5 straps can cross them, so only the orientations R0, MX, MY and R180
+are used, never R90 or its variants. The signal pins of a macro sit on one
+edge on M4. That edge faces east toward the window logic or a channel shared
+with a back-to-back neighbour, with room for about five hold buffers on each
+input.
+
+Pin sides
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - West
+     - Feature stream (``feat_*``)
+   * - North
+     - Template stream (``tmpl_*``)
+   * - East
+     - Detection stream (``det_*``)
+   * - South
+     - ``clk`` and ``rst_n`` near the middle, register ring (``ring_*``),
+       scan (``scan_*``)
+
+Power grid and routing layers
+-----------------------------
+
+Signals route on M1 to M7. M8 and M9 carry only power. The grid runs from the
+M1 rails through straps on the lower layers to an M8 and M9 mesh, whose M9
+straps are the block's supply pins. The M4 supply stripes of each macro are
+joined by M5 straps across it. Static drop at TT must stay within 3% of the
+supply on each rail. For this analysis each 256x128 macro is taken to draw
+5 mW and each 256x64 macro 3 mW. These macro powers are assumptions, so the
+drop figures that rest on them are estimates.
+
+
+Leakage recovery
+================
+
+Synthesis may use RVT, LVT and SLVT cells. After routing, a recovery stage
+swaps cells to a higher threshold voltage where slack allows. We follow the
+equal-sensitivity result of "Energy-Delay Optimization" (EE M216A, Lecture 8),
+section "Solution: Equal Sensitivities". Slack is spent where the leakage
+saved per picosecond of slack is greatest, and swapping goes on until those
+ratios are equal across the remaining candidates, since no further move then
+saves more leakage for the same delay.
+
+In practice each candidate swap is ranked by leakage saved at TT over the
+slack it costs at the slow corner, the best are taken first, and timing is
+updated after each batch. The mix after recovery must have at most 35% SLVT
+cells and at least 30% RVT cells, set by the product's hot-soak leakage
+budget, with setup and hold met at both corners. The keep loop is recovered
+last and keeps a guard band, because every step erodes its margin. The run
+record gives the Vt shares, the leakage at TT and the slack before and after.
+
+
+Verification
+============
+
+The specification, the reference model and the RTL come in that order. The
+reference model is the class ``tcd_model`` in the package ``tcd_model_pkg``.
+It evaluates an output row bit-exactly from the features, templates and
+parameters, applies the 256 cap, sorting and suppression with the area form
+of the overlap rule, and returns the detection words in port order. The
+self-checking top-level testbench runs it beside the design, is written from
+this specification by someone other than the RTL's author, and compares every
+detection word and register read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it exercises
+   * - ``+test=workload``
+     - Sustained frames with full template sets. Prints ``FIGURE
+       group_cycles N`` and gives the activity for power.
+   * - ``+test=idle``
+     - Clocks running with no stream after traffic, for the idle power
+       ratio. The first beat after a long idle and a ring write while idle.
+   * - ``+test=random``
+     - Random features, templates, parameters and port stalls against the
+       model, including rows with more than 16 keeps.
+   * - ``+test=resets``
+     - Each reset alone and both together at the minimum length, from a
+       random state, in mid-traffic and in each cycle of a ring transfer,
+       then an access in the first cycle after each reset.
+   * - ``+test=ring``
+     - Packet forwarding and hop addressing, every status code, requests
+       during a core reset and right after the quiet time, parameter writes
+       while busy.
+   * - ``+test=suppress``
+     - A full kept list and a candidate that overlaps only the evicted entry,
+       rows with 0, 1 and more than 16 detections, a row whose last candidate
+       is suppressed, the boundary offsets of the overlap rule.
+   * - ``+test=templates``
+     - Dropped and early ``tmpl_tlast``, misplaced and missing set marks,
+       T = 1, T = R + 1 and T = 16R.
+   * - ``+test=frames``
+     - Framing errors and truncated frames, shortest rows back to back, the
+       change from full to half scale with detections at the same x,
+       disabled frames.
+   * - ``+test=score``
+     - Extreme sums and biases at every shift, rounding ties, saturation and
+       thresholds.
+   * - ``+test=stall``
+     - ``det_tready`` held low, at the end of a frame and for longer than a
+       row, so that the candidate bank swap has to wait.
+   * - ``+test=config``
+     - Shadow registers and COMMIT, ring writes at random cycles during a
+       frame, a new template count arriving while the previous frame is still
+       being computed.
+
+Besides the testbench, the project's own scripts run a scan shift simulation
+through every chain, a short four-state simulation in which no control output
+is unknown after reset, and the measurements that the sign-off command does
+not make. These are utilization, pin sides, macro orientation and routing
+layers of the placed design, scan chain balance, clock skew and insertion
+delay, the Vt shares, and the idle-to-load power ratio from the idle and
+sustained runs.
+
+Sign-off is the sign-off command at the single level ``tcd``. It runs the
+testbench on the RTL and the netlists, coverage and mutants, equivalence,
+clock-domain crossings, setup and hold in both modes at the slow and fast
+corners with extracted parasitics and 5% OCV, port budgets, electrical
+rules, placement, routing, the power grid and static drop, DRC and LVS. Its
+limits are those of this specification, including the throughput goal
+above. The Design review page marks each covering run as it passes.

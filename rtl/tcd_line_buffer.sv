@@ -1,0 +1,45 @@
+// Feature line buffer: one cell row in each of eight macros
+module tcd_line_buffer (
+  input  logic         clk,
+
+  // write side
+  input  logic         write_enable,
+  input  logic [2:0]   write_slot,
+  input  logic [7:0]   write_address,
+  input  logic [127:0] write_data,
+
+  // read side
+  input  logic         read_enable,
+  input  logic [2:0]   read_slot,
+  input  logic [7:0]   read_address,
+  input  logic [2:0]   read_select,
+  output logic [127:0] read_data
+);
+
+  localparam int SLOTS = 8;
+
+  logic [127:0] macro_data [SLOTS];
+
+  // The write side only writes a slot that holds no row, and the read side only reads held
+  // rows, so the two never meet on one macro.
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic write_here;
+    logic read_here;
+
+    assign write_here = write_enable & (write_slot == 3'(i));
+    assign read_here = read_enable & (read_slot == 3'(i));
+
+    tcd_sram_256x128 u_sram (
+      .clk     (clk),
+      .ce_in   (write_here | read_here),
+      .we_in   (write_here),
+      .addr_in (write_here ? write_address : read_address),
+      .wd_in   (write_data),
+      .rd_out  (macro_data[i])
+    );
+  end
+
+  // read data select
+  assign read_data = macro_data[read_select];
+
+endmodule

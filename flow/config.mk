@@ -1,0 +1,54 @@
+# Settings of the tcd flow, by stage
+
+DESIGN_TOP := tcd
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# Libraries: slow corner, three threshold voltages, macros last
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_TAGS := RVT LVT SLVT
+SLOW_LIB_FILES := $(foreach vt,$(VT_TAGS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_NAMES := fakeram_256x128 fakeram_256x64
+MACRO_LIB_FILES := $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+export SLOW_LIB_FILES MACRO_LIB_FILES MACRO_NAMES
+
+# Threads of every tool run
+export THREADS := 4
+
+# Synthesis
+# DFFHQx4 and DFFLQx4 have no scan twin, and scan cells and wider clock gates are left to the flow.
+export SYNTH_DONT_USE_CELLS := DFFHQx4_* DFFLQx4_* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+export CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
+export SYNTH_EFFORT := high
+
+# Floorplan
+export CORE_UTILIZATION := 62
+export ASPECT_RATIO := 1.5
+export CORE_MARGIN := 2.16
+export LINE_BUFFER_STACK_HEIGHT := 176
+export MACRO_HALO := 2.16
+export MACRO_CHANNEL := 10.8
+export TAP_DISTANCE := 25
+export TAP_CELL := TAPCELL_ASAP7_75t_R
+export SIGNAL_LAYERS := M2-M7
+export CLOCK_LAYERS := M4-M7
+export PIN_LAYER_HORIZONTAL := M6
+export PIN_LAYER_VERTICAL := M5
+
+# Power grid
+# The macro grids keep a narrower halo than the rows, so the rails next to a macro still meet core straps.
+export PDN_MACRO_HALO := 1.08
+export POWER_NET := VDD
+export GROUND_NET := VSS
+
+# Placement
+export PLACE_DENSITY := 0.70
+export PORT_BUFFER_CELL := BUFx2_ASAP7_75t_R
+# Hold buffers are slow, so setup repair during placement may not pick them.
+export PLACE_DONT_USE_CELLS := HB*
+# Repair may size scan flip-flops, but never brings back a flop without a scan twin.
+export LAYOUT_DONT_USE_CELLS := DFFHQx4_* DFFLQx4_* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*

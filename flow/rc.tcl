@@ -1,0 +1,7 @@
+# Wire parasitics for estimates
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform leaves M8 and M9 without resistance, which stops the grid's drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01

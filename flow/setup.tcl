@@ -1,0 +1,17 @@
+# ASAP7 views at the slow corner
+
+set platform $::env(PLATFORM_DIR)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $::env(MACRO_NAMES) {
+  read_lef $platform/lef/$macro.lef
+}
+
+foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+  read_liberty $lib
+}
+
+set_thread_count $::env(THREADS)

@@ -1,0 +1,44 @@
+include = "signoff/tcd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/tcd/synth/synth.v"
+def = "build/tcd/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tcd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tcd_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset input is asserted asynchronously and released through the two-flop reset synchronizer of its own clock"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched by location after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.req", "u_reg_bridge.ack", "u_core_reset.rst"]
+reason = "the request and acknowledge levels of the register handshake, and the core's reset state seen by the ring node, each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_write", "u_ring_node.access_addr", "u_ring_node.access_wdata", "u_regs.reg_status", "u_regs.reg_rdata"]
+reason = "the access and its result are held until the request or acknowledge level that takes them has passed its synchronizer"

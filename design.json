@@ -74,7 +74,8 @@
       "+test=frames",
       "+test=score",
       "+test=stall",
-      "+test=config"
+      "+test=config",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -58,9 +58,6 @@ module tcd_tb;
     forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
 
-  always @(posedge clk)
-    cycle <= cycle + 1;
-
   // Design
   logic rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
@@ -150,113 +147,19 @@ module tcd_tb;
     join_none
   endtask
 
+  //---------------------------------------------  //--------------------------------------------------------------------------------------------
+  // Stream drivers and detection monitor
   //--------------------------------------------------------------------------------------------
-  // Feature stream driver
-  //--------------------------------------------------------------------------------------------
-
   int feature_gap_percent = 0;
   bit feature_enable = 1'b1;
   bit feature_flush = 1'b0;
   longint feature_beats_taken = 0;
-
-  // Next beat offered this cycle, unless a random gap is drawn
-  function automatic bit feature_offered();
-    if (stim == null || !feature_enable)
-      return 1'b0;
-    if (stim.feature_queue.size() == 0)
-      return 1'b0;
-    return $urandom_range(99) >= feature_gap_percent;
-  endfunction
-
-  initial begin : feature_driver
-    bit taken;
-    forever begin
-      @(negedge clk);
-      taken = feat_tvalid && feat_tready === 1'b1;
-      @(posedge clk);
-      #(drive_delay_ns);
-      if (feature_flush) begin
-        stim.feature_queue.delete();
-        feat_tvalid = 1'b0;
-        feature_flush = 1'b0;
-      end
-      else begin
-        if (taken) begin
-          if (stim.feature_queue.size() > 0)
-            void'(stim.feature_queue.pop_front());
-          feature_beats_taken++;
-        end
-        if (feat_tvalid && !taken) begin
-          // beat held until taken
-        end
-        else if (feature_offered()) begin
-          feat_tvalid = 1'b1;
-          feat_tdata = stim.feature_queue[0].data;
-          feat_tlast = stim.feature_queue[0].last;
-          feat_tuser = stim.feature_queue[0].user;
-        end
-        else begin
-          feat_tvalid = 1'b0;
-        end
-      end
-    end
-  end
-
-  //--------------------------------------------------------------------------------------------
-  // Template stream driver
-  //--------------------------------------------------------------------------------------------
 
   int template_gap_percent = 0;
   bit template_enable = 1'b1;
   bit template_flush = 1'b0;
   longint template_beats_taken = 0;
 
-  // Next beat offered this cycle, unless a random gap is drawn
-  function automatic bit template_offered();
-    if (stim == null || !template_enable)
-      return 1'b0;
-    if (stim.template_queue.size() == 0)
-      return 1'b0;
-    return $urandom_range(99) >= template_gap_percent;
-  endfunction
-
-  initial begin : template_driver
-    bit taken;
-    forever begin
-      @(negedge clk);
-      taken = tmpl_tvalid && tmpl_tready === 1'b1;
-      @(posedge clk);
-      #(drive_delay_ns);
-      if (template_flush) begin
-        stim.template_queue.delete();
-        tmpl_tvalid = 1'b0;
-        template_flush = 1'b0;
-      end
-      else begin
-        if (taken) begin
-          if (stim.template_queue.size() > 0)
-            void'(stim.template_queue.pop_front());
-          template_beats_taken++;
-        end
-        if (tmpl_tvalid && !taken) begin
-          // beat held until taken
-        end
-        else if (template_offered()) begin
-          tmpl_tvalid = 1'b1;
-          tmpl_tdata = stim.template_queue[0].data;
-          tmpl_tlast = stim.template_queue[0].last;
-          tmpl_tuser = stim.template_queue[0].user;
-        end
-        else begin
-          tmpl_tvalid = 1'b0;
-        end
-      end
-    end
-  end
-
-  //--------------------------------------------------------------------------------------------
-  // Detection monitor
-  //--------------------------------------------------------------------------------------------
   int det_ready_percent = 100;
   bit det_stall = 1'b0;
   bit detection_discard = 1'b0;
@@ -267,71 +170,126 @@ module tcd_tb;
   longint empty_rows_checked = 0;
   bit det_held = 1'b0;
   logic [64:0] det_held_beat;
+  int core_reset_age = 0;
 
-  initial begin : detection_ready
-    forever begin
-      @(posedge clk);
-      #(drive_delay_ns);
-      det_tready = !det_stall && ($urandom_range(99) < det_ready_percent);
+  // Next beat offered this cycle, unless a random gap is drawn
+  function automatic bit feature_offered();
+    if (stim == null || !feature_enable)
+      return 1'b0;
+    if (stim.feature_queue.size() == 0)
+      return 1'b0;
+    return $urandom_range(99) >= feature_gap_percent;
+  endfunction
+
+  function automatic bit template_offered();
+    if (stim == null || !template_enable)
+      return 1'b0;
+    if (stim.template_queue.size() == 0)
+      return 1'b0;
+    return $urandom_range(99) >= template_gap_percent;
+  endfunction
+
+  function automatic void drive_features(bit taken);
+    if (feature_flush) begin
+      stim.feature_queue.delete();
+      feat_tvalid = 1'b0;
+      feature_flush = 1'b0;
+      return;
     end
-  end
+    if (taken) begin
+      if (stim.feature_queue.size() > 0)
+        void'(stim.feature_queue.pop_front());
+      feature_beats_taken++;
+    end
+    if (feat_tvalid && !taken)
+      return;
+    if (feature_offered()) begin
+      feat_tvalid = 1'b1;
+      feat_tdata = stim.feature_queue[0].data;
+      feat_tlast = stim.feature_queue[0].last;
+      feat_tuser = stim.feature_queue[0].user;
+    end
+    else begin
+      feat_tvalid = 1'b0;
+    end
+  endfunction
 
-  always @(negedge clk) begin : detection_monitor
+  function automatic void drive_templates(bit taken);
+    if (template_flush) begin
+      stim.template_queue.delete();
+      tmpl_tvalid = 1'b0;
+      template_flush = 1'b0;
+      return;
+    end
+    if (taken) begin
+      if (stim.template_queue.size() > 0)
+        void'(stim.template_queue.pop_front());
+      template_beats_taken++;
+    end
+    if (tmpl_tvalid && !taken)
+      return;
+    if (template_offered()) begin
+      tmpl_tvalid = 1'b1;
+      tmpl_tdata = stim.template_queue[0].data;
+      tmpl_tlast = stim.template_queue[0].last;
+      tmpl_tuser = stim.template_queue[0].user;
+    end
+    else begin
+      tmpl_tvalid = 1'b0;
+    end
+  endfunction
+
+  function automatic void check_detection();
     logic [64:0] beat;
     logic [64:0] expected;
     beat = {det_tlast, det_tdata};
     if (!rst_n || !checks_on) begin
       det_held = 1'b0;
+      return;
+    end
+    if ($isunknown(det_tvalid))
+      fail("det_tvalid unknown");
+
+    // Held beat stays put
+    if (det_held && !detection_discard) begin
+      if (det_tvalid !== 1'b1)
+        fail("det_tvalid dropped before the beat was taken");
+      else if (beat !== det_held_beat)
+        fail($sformatf("detection changed while held: %h became %h", det_held_beat, beat));
+    end
+    det_held = (det_tvalid === 1'b1) && !det_tready;
+    det_held_beat = beat;
+
+    // Compare with the model
+    if (det_tvalid !== 1'b1 || !det_tready)
+      return;
+    detections_seen++;
+    if (detection_discard) begin
+      // beats leaving while the core reset takes effect are not judged
+    end
+    else if (stim == null) begin
+      fail($sformatf("detection %h before the bench started", det_tdata));
+    end
+    else if (stim.expected_queue.size() == 0) begin
+      fail($sformatf("unexpected detection %h last %0b", det_tdata, det_tlast));
     end
     else begin
-      if ($isunknown(det_tvalid))
-        fail("det_tvalid unknown");
-
-      // Held beat stays put
-      if (det_held && !detection_discard) begin
-        if (det_tvalid !== 1'b1)
-          fail("det_tvalid dropped before the beat was taken");
-        else if (beat !== det_held_beat)
-          fail($sformatf("detection changed while held: %h became %h", det_held_beat, beat));
-      end
-      det_held = (det_tvalid === 1'b1) && !det_tready;
-      det_held_beat = beat;
-
-      // Compare with the model
-      if (det_tvalid === 1'b1 && det_tready) begin
-        detections_seen++;
-        if (detection_discard) begin
-          // beats leaving while the core reset takes effect are not judged
-        end
-        else if (stim == null) begin
-          fail($sformatf("detection %h before the bench started", det_tdata));
-        end
-        else if (stim.expected_queue.size() == 0) begin
-          fail($sformatf("unexpected detection %h last %0b", det_tdata, det_tlast));
-        end
-        else begin
-          expected = stim.expected_queue.pop_front();
-          detections_checked++;
-          if (expected[41])
-            empty_rows_checked++;
-          if (beat !== expected)
-            fail($sformatf("detection mismatch: expected %h last %0b, got %h last %0b",
-                           expected[63:0], expected[64], det_tdata, det_tlast));
-        end
-        if (det_tlast === 1'b1) begin
-          rows_done++;
-          row_end_cycle.push_back(cycle);
-        end
-      end
+      expected = stim.expected_queue.pop_front();
+      detections_checked++;
+      if (expected[41])
+        empty_rows_checked++;
+      if (beat !== expected)
+        fail($sformatf("detection mismatch: expected %h last %0b, got %h last %0b",
+                       expected[63:0], expected[64], det_tdata, det_tlast));
     end
-  end
+    if (det_tlast === 1'b1) begin
+      rows_done++;
+      row_end_cycle.push_back(cycle);
+    end
+  endfunction
 
-  //--------------------------------------------------------------------------------------------
-  // Port checks around the core reset
-  //--------------------------------------------------------------------------------------------
-  int core_reset_age = 0;
-
-  always @(negedge clk) begin : reset_port_check
+  // Ports low while the core is in reset, known once it is out
+  function automatic void check_reset_ports();
     if (!rst_n) begin
       core_reset_age++;
       if (core_reset_age > 8) begin
@@ -347,6 +305,25 @@ module tcd_tb;
       core_reset_age = 0;
       if (checks_on && ($isunknown(feat_tready) || $isunknown(tmpl_tready)))
         fail("stream tready unknown after reset");
+    end
+  endfunction
+
+  // One process for all clk ports keeps the bench cheap per cycle
+  initial begin : stream_ports
+    bit feature_taken;
+    bit template_taken;
+    forever begin
+      @(negedge clk);
+      feature_taken = feat_tvalid && feat_tready === 1'b1;
+      template_taken = tmpl_tvalid && tmpl_tready === 1'b1;
+      check_detection();
+      check_reset_ports();
+      @(posedge clk);
+      cycle++;
+      #(drive_delay_ns);
+      drive_features(feature_taken);
+      drive_templates(template_taken);
+      det_tready = !det_stall && ($urandom_range(99) < det_ready_percent);
     end
   end
 
@@ -618,7 +595,7 @@ module tcd_tb;
     real start;
     start = $realtime;
     while (stim.expected_queue.size() > 0 && $realtime - start < timeout_ns)
-      @(posedge clk);
+      #(16.0 * clk_period_ns);
     if (stim.expected_queue.size() > 0) begin
       fail($sformatf("%s: %0d expected detections missing after %0.0f ns, next %h last %0b",
                      what, stim.expected_queue.size(), timeout_ns, stim.expected_queue[0][63:0],
@@ -631,7 +608,7 @@ module tcd_tb;
     real start;
     start = $realtime;
     while ((stim.feature_queue.size() > 0 || feat_tvalid) && $realtime - start < timeout_ns)
-      @(posedge clk);
+      #(16.0 * clk_period_ns);
     if (stim.feature_queue.size() > 0)
       fail($sformatf("%0d feature beats not taken after %0.0f ns", stim.feature_queue.size(),
                      timeout_ns));
@@ -643,7 +620,7 @@ module tcd_tb;
     start = $realtime;
     reg_read(ADDR_STATUS, status);
     while (status[0] !== 1'b0 && $realtime - start < timeout_ns) begin
-      repeat (200) @(posedge clk);
+      #(200.0 * clk_period_ns);
       reg_read(ADDR_STATUS, status);
     end
     if (status[0] !== 1'b0)
@@ -663,7 +640,7 @@ module tcd_tb;
   task automatic quiet_check(int cycles);
     longint seen;
     seen = detections_seen;
-    repeat (cycles) @(posedge clk);
+    #(real'(cycles) * clk_period_ns);
     if (detections_seen != seen)
       fail($sformatf("%0d detections after the last expected row", detections_seen - seen));
   endtask
@@ -717,21 +694,18 @@ module tcd_tb;
              clk_period_ns);
   endtask
 
-  // Random templates with thresholds that keep a moderate share of positions
+  // Random parameters, each threshold placed between spread_low and spread_high standard
+  // deviations above the template's mean sum
   task automatic program_random_templates(int count, int shift_low, int shift_high,
                                           real spread_low, real spread_high);
-    real sigma;
     int shift;
-    int threshold;
     int bias;
+    real spread;
     for (int t = 0; t < count; t++) begin
       shift = $urandom_range(shift_high, shift_low);
-      sigma = 261000.0 / real'(1 << shift);
-      threshold = int'(sigma * (spread_low + (spread_high - spread_low) * rand_fraction()));
-      if (threshold > 32767)
-        threshold = 32767;
       bias = int'($urandom_range(65535)) - 32768;
-      program_template(t, bias, shift, threshold);
+      spread = spread_low + (spread_high - spread_low) * rand_fraction();
+      program_template(t, bias, shift, stim.threshold_for(t, bias, shift, spread));
     end
   endtask
 
@@ -750,9 +724,7 @@ module tcd_tb;
 
     stim.weights_random(0, count - 1);
     stim.load_weights();
-    for (int t = 0; t < count; t++)
-      program_template(t, int'($urandom_range(32767)) - 16384, 6,
-                       9000 + int'($urandom_range(2000)));
+    program_random_templates(count, 6, 6, 2.5, 3.2);
     configure(1, 12, count);
 
     stim.features_random(12, 0);
@@ -795,7 +767,7 @@ module tcd_tb;
     repeat (20) @(posedge clk);
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
     for (int i = 0; i < idle_cycles; i++) begin
-      @(posedge clk);
+      @(negedge clk);
       if (det_tvalid !== 1'b0)
         fail("det_tvalid while idle");
       if (tmpl_tready !== 1'b0)
@@ -841,7 +813,7 @@ module tcd_tb;
 
     // Ring traffic beside the streams
     for (int i = 0; i < 20; i++) begin
-      repeat ($urandom_range(3000, 500)) @(posedge clk);
+      #(real'($urandom_range(3000, 500)) * clk_period_ns);
       reg_read(ADDR_STATUS, status);
     end
 
@@ -873,8 +845,7 @@ module tcd_tb;
   endtask
 
   task automatic program_reset_templates();
-    for (int t = 0; t < stim.template_rows; t++)
-      program_template(t, int'($urandom_range(8191)) - 4096, 9, 300 + int'($urandom_range(200)));
+    program_random_templates(stim.template_rows, 9, 9, 1.5, 2.5);
   endtask
 
   task automatic test_resets();
@@ -886,8 +857,12 @@ module tcd_tb;
     int height_now;
     int height_new;
     int rows_before;
+    int completed;
+    int refused;
     real row_ns;
     count = stim.template_rows;
+    completed = 0;
+    refused = 0;
     row_ns = 30.0 * 576.0 * clk_period_ns;
     start_watchdog(row_ns * 30.0 + 400000.0);
 
@@ -901,7 +876,11 @@ module tcd_tb;
       fork
         begin
           ring_access(1'b1, ADDR_BIAS + 2, 32'h0155_AA55 + k, read_data, status);
-          if (status != STATUS_OK && status != STATUS_IN_RESET)
+          if (status == STATUS_OK)
+            completed++;
+          else if (status == STATUS_IN_RESET)
+            refused++;
+          else
             fail($sformatf("core reset at ring cycle %0d: write status %0d", k, status));
         end
         begin
@@ -917,8 +896,12 @@ module tcd_tb;
                  $sformatf("HEIGHT after core reset at ring cycle %0d", k));
     end
 
+    $display("tcd_tb: core reset in ring cycles 0 to %0d: %0d writes completed, %0d answered status 1",
+             latency + 4, completed, refused);
+
     // Ring reset in each ring_clk cycle of a transfer: the write lands whole or not at all
     height_now = RESET_HEIGHT;
+    completed = 0;
     for (int k = 0; k <= latency + 4; k++) begin
       height_new = 20 + k;
       fork
@@ -936,9 +919,14 @@ module tcd_tb;
       else if (read_data[7:0] != height_now && read_data[7:0] != height_new)
         fail($sformatf("ring reset at ring cycle %0d: HEIGHT %0d, neither %0d nor %0d", k,
                        read_data[7:0], height_now, height_new));
-      else
+      else begin
+        if (read_data[7:0] == height_new)
+          completed++;
         height_now = read_data[7:0];
+      end
     end
+    $display("tcd_tb: ring reset in ring cycles 0 to %0d: %0d writes landed, %0d did not",
+             latency + 4, completed, latency + 5 - completed);
 
     // Traffic for the mid-traffic resets
     stim.weights_random(0, count - 1);
@@ -955,7 +943,7 @@ module tcd_tb;
     stim.push_frame(0, 12, count);
     rows_before = rows_done;
     while (rows_done < rows_before + 2)
-      @(posedge clk);
+      #(16.0 * clk_period_ns);
     reg_expect(ADDR_FEAT_ERRORS, 32'h1, 32'hFFFF, "FEAT_ERRORS before the core reset");
 
     // Core reset alone in mid-traffic, with a ring request while it is held. The beats for
@@ -1019,7 +1007,7 @@ module tcd_tb;
     stim.push_frame_beats();
     rows_before = rows_done;
     while (rows_done < rows_before + 2)
-      @(posedge clk);
+      #(16.0 * clk_period_ns);
 
     // Ring reset alone in mid-traffic, during a write
     fork
@@ -1050,7 +1038,7 @@ module tcd_tb;
     stim.push_frame(0, 12, count);
     rows_before = rows_done;
     while (rows_done < rows_before + 2)
-      @(posedge clk);
+      #(16.0 * clk_period_ns);
     fork
       core_reset(core_reset_ns());
       ring_reset(ring_reset_ns());
@@ -1196,7 +1184,7 @@ module tcd_tb;
     stim.weights_random(0, count - 1);
     stim.load_weights();
     for (int t = 0; t < count; t++)
-      program_template(t, 0, 8, 1500);
+      program_template(t, 0, 8, stim.threshold_for(t, 0, 8, 1.5));
     configure(0, 12, count);
 
     // Frame 1, disabled
@@ -1229,7 +1217,7 @@ module tcd_tb;
     reg_expect(ADDR_ACTIVE, active_word(0, 12, count), 32'h1_FFFF, "ACTIVE in the half frame");
     reg_expect(ADDR_COMMIT, 1, 32'h1, "COMMIT still armed in the half frame");
     wait_features_taken(100000.0);
-    repeat (2000) @(posedge clk);
+    #(2000.0 * clk_period_ns);
     if (detections_seen != 0)
       fail("detections from disabled frames");
 
@@ -1303,7 +1291,7 @@ module tcd_tb;
 
     stim.push_frame(0, 12, count);
     while (rows_done < 6)
-      @(posedge clk);
+      #(16.0 * clk_period_ns);
     reg_expect(ADDR_CAND_DROPS, 0, 32'hFFFF, "CAND_DROPS after the 256-candidate row");
     wait_detections(4.0 * real'(stim.groups_of(count)) * 30.0 * 576.0 * clk_period_ns * 3.0,
                     "suppress rows");

@@ -98,6 +98,26 @@ package tcd_tb_pkg;
       expected_drops = 0;
     endfunction
 
+    // Threshold that about the given share of positions pass, for features uniform in 0 to 255
+    function int threshold_for(int t, int bias, int shift, real spread);
+      real weight_sum;
+      real square_sum;
+      real level;
+      weight_sum = 0.0;
+      square_sum = 0.0;
+      for (int e = 0; e < ELEMENTS; e++) begin
+        weight_sum += real'(weight_store[t][e]);
+        square_sum += real'(weight_store[t][e]) * real'(weight_store[t][e]);
+      end
+      level = (127.5 * weight_sum + spread * $sqrt(5461.25 * square_sum) + real'(bias)) /
+              real'(1 << shift);
+      if (level > 32767.0)
+        return 32767;
+      if (level < -32768.0)
+        return -32768;
+      return int'(level);
+    endfunction
+
     function int groups_of(int count);
       return (count + template_rows - 1) / template_rows;
     endfunction

@@ -265,7 +265,7 @@ module tcd
   logic         line_read;
   logic [2:0]   line_read_slot;
   logic [7:0]   line_read_address;
-  logic [2:0]   line_read_select;
+  logic         line_read_capture;
   logic [127:0] line_read_data;
 
   tcd_feature_in u_feature_in (
@@ -306,7 +306,7 @@ module tcd
     .read_enable   (line_read),
     .read_slot     (line_read_slot),
     .read_address  (line_read_address),
-    .read_select   (line_read_select),
+    .read_capture  (line_read_capture),
     .read_data     (line_read_data)
   );
 
@@ -371,7 +371,7 @@ module tcd
     .line_read            (line_read),
     .line_read_slot       (line_read_slot),
     .line_read_address    (line_read_address),
-    .line_read_select     (line_read_select),
+    .line_read_capture    (line_read_capture),
     .load_valid           (load_valid),
     .load_index           (load_index),
     .channel              (channel),

@@ -1,6 +1,7 @@
 // Correlation array of ROWS template rows by eight position lanes.
 // Features arrive per lane and weights per row from the staging registers and are
-// registered again here, so each copy drives one row or one lane of PEs. The PEs
+// registered again here. Each weight copy drives one row of PEs, and each lane feature is
+// copied once for every row, so each copy drives one multiplier. The PEs
 // multiply in one stage and accumulate in the next; the last element of a pass moves
 // every sum into the drain chain, which shifts east along each row and leaves one sum a
 // cycle, lane 7 first and row 0 first within a lane, through a two-entry output queue.
@@ -58,7 +59,7 @@ module tcd_array #(
   logic last_1;
 
   // stage 2 operands and control
-  logic [7:0]        lane_feature_2 [LANES];
+  logic [7:0]        lane_feature_2 [ROWS][LANES];
   logic signed [7:0] row_weight_2 [ROWS];
   logic [ROWS-1:0]   valid_2;
   logic              first_2;
@@ -104,8 +105,10 @@ module tcd_array #(
   // operand registers beside the array
   always_ff @(posedge clk) begin
     if (valid_1) begin
-      for (int k = 0; k < LANES; k++) begin
-        lane_feature_2[k] <= lane_features[8*k +: 8];
+      for (int r = 0; r < ROWS; r++) begin
+        for (int k = 0; k < LANES; k++) begin
+          lane_feature_2[r][k] <= lane_features[8*k +: 8];
+        end
       end
       for (int r = 0; r < ROWS; r++) begin
         row_weight_2[r] <= row_weights[8*r +: 8];
@@ -147,7 +150,7 @@ module tcd_array #(
       end
       tcd_pe u_pe (
         .clk               (clk),
-        .feature           (lane_feature_2[k]),
+        .feature           (lane_feature_2[r][k]),
         .weight            (row_weight_2[r]),
         .product_enable    (valid_2[r]),
         .accumulate_enable (valid_3[r]),
@@ -192,7 +195,8 @@ module tcd_array #(
   assign item_mask = (item_x > item_x_limit) | (item_tid >= drain_count);
   assign drain_shift = queue_push & item_sum_push & item_last_row;
 
-  // masked sums are sent as zero, they come from cells or words that were never written
+  // Masked sums are sent as zero, because they come from cells or words that were never
+  // written.
   always_comb begin
     item_sum = '0;
     for (int r = 0; r < ROWS; r++) begin

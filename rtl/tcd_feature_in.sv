@@ -1,7 +1,7 @@
 // Feature stream input: frame and row tracking and line-buffer writes.
-// Each accepted cell is checked against the framing of its frame and written into the
-// line-buffer slot of the row being filled; a complete row of an enabled frame is committed
-// with its descriptor, and the slot counter moves on. A frame that ends early marks its newest
+// Each accepted cell is registered on entry, checked against the framing of its frame and
+// written into the line-buffer slot of the row being filled; a complete row of an enabled
+// frame is committed with its descriptor, and the slot counter moves on. A frame that ends early marks its newest
 // committed row as its last, so the sequencer releases the rows it cannot use.
 module tcd_feature_in (
   input  logic         clk,
@@ -55,6 +55,12 @@ module tcd_feature_in (
   logic       commit_pending;
   logic       ready;
 
+  // entry register
+  logic         entry_valid;
+  logic [127:0] entry_data;
+  logic         entry_last;
+  logic [1:0]   entry_user;
+
   // beat decode
   logic       accept;
   logic       mark;
@@ -71,13 +77,29 @@ module tcd_feature_in (
   logic [7:0] new_last_row;
   logic [7:0] new_count;
 
-  assign accept = feat_tvalid & ready;
-  assign mark = feat_tuser[0];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= feat_tvalid & ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (feat_tvalid & ready) begin
+      entry_data <= feat_tdata;
+      entry_last <= feat_tlast;
+      entry_user <= feat_tuser;
+    end
+  end
+
+  assign accept = entry_valid;
+  assign mark = entry_user[0];
   assign row_end = frame_scale ? (cell_x == 8'd119) : (cell_x == 8'd239);
   assign start = accept & mark;
-  assign start_error = start & (frame_open | feat_tlast);
+  assign start_error = start & (frame_open | entry_last);
   assign in_frame = accept & ~mark & frame_open;
-  assign length_error = in_frame & (feat_tlast != row_end);
+  assign length_error = in_frame & (entry_last != row_end);
   assign stray_error = accept & ~mark & ~frame_open & ~discard_counted;
   assign cell_ok = in_frame & ~length_error;
   assign commit = cell_ok & row_end & frame_enable;
@@ -85,7 +107,7 @@ module tcd_feature_in (
 
   // configuration of a new frame
   always_comb begin
-    if (feat_tuser[1]) begin
+    if (entry_user[1]) begin
       new_enable = cfg_active_enable;
       new_last_row = {1'b0, cfg_active_height[7:1]} - 8'd1;
       new_count = cfg_active_count;
@@ -96,7 +118,7 @@ module tcd_feature_in (
     end
   end
 
-  assign frame_start_full = start & ~feat_tuser[1];
+  assign frame_start_full = start & ~entry_user[1];
 
   // framing
   always_ff @(posedge clk) begin
@@ -111,14 +133,14 @@ module tcd_feature_in (
       discard_counted <= 1'b0;
       fill_slot <= 3'd0;
     end else if (start) begin
-      frame_open <= ~feat_tlast;
+      frame_open <= ~entry_last;
       frame_enable <= new_enable;
-      frame_scale <= feat_tuser[1];
+      frame_scale <= entry_user[1];
       frame_last_row <= new_last_row;
       frame_count <= new_count;
       cell_x <= 8'd1;
       row_index <= 8'd0;
-      discard_counted <= feat_tlast;
+      discard_counted <= entry_last;
     end else if (length_error) begin
       frame_open <= 1'b0;
       cell_x <= 8'd0;
@@ -156,13 +178,13 @@ module tcd_feature_in (
     if (rst) begin
       write_enable <= 1'b0;
     end else begin
-      write_enable <= (start & ~feat_tlast & new_enable) | (cell_ok & frame_enable);
+      write_enable <= (start & ~entry_last & new_enable) | (cell_ok & frame_enable);
     end
   end
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      write_data <= feat_tdata;
+      write_data <= entry_data;
       write_slot <= fill_slot;
       write_address <= start ? 8'd0 : cell_x;
     end
@@ -208,16 +230,24 @@ module tcd_feature_in (
     end
   end
 
-  // A beat with tlast may commit a row, and the beat after it then needs a free slot.
+  // A beat with tlast may commit a row, and the beat after it then needs a free slot. Both the
+  // registered beat and the one taken this cycle may do so, and the port bits only select
+  // between the two precomputed answers.
+  logic [3:0] held_ahead;
+
+  assign held_ahead = held_next + 4'(accept & entry_last);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ready <= 1'b0;
+    end else if (feat_tvalid & ready & feat_tlast) begin
+      ready <= held_ahead < 4'd7;
     end else begin
-      ready <= (held_next + 4'(accept & feat_tlast)) < 4'd8;
+      ready <= held_ahead < 4'd8;
     end
   end
 
   assign feat_tready = ready & ~rst;
-  assign feature_busy = frame_open | (rows_held != 4'd0) | commit_pending | write_enable;
+  assign feature_busy = entry_valid | frame_open | (rows_held != 4'd0) | commit_pending | write_enable;
 
 endmodule

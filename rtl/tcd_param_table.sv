@@ -2,7 +2,8 @@
 // Each template has a BIAS word and a SCORE word. Every word carries a valid bit that reset
 // clears, so the table reads 0 after reset while its data flops have no reset. The scorer port
 // and the register port each register their index decoded to one bit per entry, and register
-// the AND-OR of the entries on exit, so an entry appears two cycles after its index.
+// the AND-OR of the entries on exit, so an entry appears two cycles after its index. The
+// register port also folds the valid bits and the field into its decoded selects.
 module tcd_param_table
   import tcd_pkg::*;
 #(
@@ -42,8 +43,6 @@ module tcd_param_table
   logic [SHIFT_WIDTH-1:0]     score_shift_read;
   logic [THRESHOLD_WIDTH-1:0] score_threshold_read;
 
-  logic [ENTRIES-1:0]         register_entry;
-  logic                       register_field;
   logic [ENTRIES-1:0]         register_bias_select;
   logic [ENTRIES-1:0]         register_word_select;
   logic [BIAS_WIDTH-1:0]      register_bias_read;
@@ -86,16 +85,14 @@ module tcd_param_table
   always_ff @(posedge clk) begin
     for (int t = 0; t < ENTRIES; t++) begin
       score_entry[t] <= score_tid == 8'(t);
-      register_entry[t] <= table_index == 8'(t);
+      register_bias_select[t] <= (table_index == 8'(t)) & ~table_field & bias_valid[t];
+      register_word_select[t] <= (table_index == 8'(t)) & table_field & score_valid[t];
     end
-    register_field <= table_field;
   end
 
   // Entry selects, empty words masked
   assign score_bias_select = score_entry & bias_valid;
   assign score_word_select = score_entry & score_valid;
-  assign register_bias_select = register_entry & bias_valid;
-  assign register_word_select = register_entry & score_valid;
 
   // Scorer read, AND-OR over the entries
   always_comb begin
@@ -126,11 +123,7 @@ module tcd_param_table
     score_bias <= score_bias_read;
     score_shift <= score_shift_read;
     score_threshold <= score_threshold_read;
-    if (register_field) begin
-      table_rdata <= {12'd0, register_shift_read, register_threshold_read};
-    end else begin
-      table_rdata <= {{(32 - BIAS_WIDTH){1'b0}}, register_bias_read};
-    end
+    table_rdata <= {12'd0, register_shift_read, register_threshold_read} | {{(32 - BIAS_WIDTH){1'b0}}, register_bias_read};
   end
 
 endmodule

@@ -4,17 +4,6 @@
 // cycle, and steers the line-buffer and template reads that feed the window and the weight
 // staging. It also starts and closes rows, hands template sets to the template input, and
 // releases line-buffer rows.
-//
-// Pass timeline, in elements e = (dy*6 + dx)*16 + c of the pass being issued:
-//   e % 96 = 80..92   read cell 8b + c of the next feature row into the window's load register
-//   e % 96 = 95       the load register replaces the window
-//   e % 8  = 0..2     read the next template word for row class e % 8 (rows 3j .. 3j+2)
-//   e % 8  = 7        the staged words replace the current words
-//   e = 559           choose the next pass; its first feature row and template word are
-//                     read from e = 560 on, so it follows e = 575 without a gap
-//   e = 575           issued only when the drain chain can take the sums
-// When no next pass is ready at e = 559 the sequencer later starts one cold, by running
-// e = 560..575 without issuing elements, which costs 16 cycles.
 module tcd_sequencer #(
   parameter int ROWS = 8
 ) (
@@ -44,7 +33,7 @@ module tcd_sequencer #(
   output logic                line_read,
   output logic [2:0]          line_read_slot,
   output logic [7:0]          line_read_address,
-  output logic [2:0]          line_read_select,
+  output logic                line_read_capture,
   output logic                load_valid,
   output logic [3:0]          load_index,
   output logic [3:0]          channel,
@@ -128,6 +117,20 @@ module tcd_sequencer #(
   logic       lookahead;
   logic [2:0] slot_of [6];
 
+  // Array activity, registered
+  // We register the array's busy level together with the work handed to it in the same cycle,
+  // so the flop is high in every cycle in which the array is busy and the close of a row
+  // waits on a flop rather than on the array's status logic.
+  logic array_active;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      array_active <= 1'b0;
+    end else begin
+      array_active <= array_busy | element_valid | token_request;
+    end
+  end
+
   assign held = rows_held - 4'(row_release);
 
   for (genvar i = 0; i < 6; i++) begin : g_slot
@@ -141,6 +144,18 @@ module tcd_sequencer #(
   assign flush = |flagged;
   assign row_ready = (held >= 4'd6);
   assign lookahead = (held >= 4'd7) & ~row_last[slot_of[5]];
+
+  // Pass timeline, by the element e = (dy*6 + dx)*16 + c being issued:
+  //   e % 96 = 80..92   read cell 8b + c of the next feature row, through the line buffer's read
+  //                     register, into the window's load register
+  //   e % 96 = 95       the load register replaces the window
+  //   e % 8  = 0..2     read the next template word of rows 3j .. 3j+2, j = e % 8
+  //   e % 8  = 7        the staged words replace the current words
+  //   e = 559           choose the next pass; its first feature row and template word are
+  //                     read from e = 560 on, so it follows e = 575 without a gap
+  //   e = 575           issued only when the drain chain can take the sums
+  // When no next pass is ready at e = 559 the sequencer later starts one cold, by running
+  // e = 560..575 without issuing elements, which costs 16 cycles.
 
   // element positions
   logic last_block;
@@ -205,7 +220,7 @@ module tcd_sequencer #(
       bank_release <= 1'b0;
       token_request <= 1'b0;
 
-      // grant the following row its template set once its rows are all held
+      // The following row gets its template set as soon as all of its rows are held.
       if ((state != S_IDLE) & ~next_granted & lookahead) begin
         set_grant <= 1'b1;
         set_count <= count;
@@ -308,7 +323,7 @@ module tcd_sequencer #(
         end
 
         S_CLOSE: begin
-          if (~array_busy) begin
+          if (~array_active) begin
             token_request <= 1'b1;
             token_y <= row_index;
             token_scale <= scale;
@@ -362,6 +377,7 @@ module tcd_sequencer #(
   logic [7:0] class_base;
   logic [6:0] read_word;
   logic [3:0] line_read_cell;
+  logic [3:0] line_capture_cell;
 
   assign line_read_now = step & (dx == 3'd5) & (c < 4'd13) & ((dy != 3'd5) | next_valid);
   assign line_slot_now = (dy == 3'd5) ? (base_slot + 3'(next_row)) : (base_slot + dy + 3'd1);
@@ -380,6 +396,7 @@ module tcd_sequencer #(
       window_swap <= 1'b0;
       word_swap <= 1'b0;
       line_read <= 1'b0;
+      line_read_capture <= 1'b0;
       load_valid <= 1'b0;
       weight_read <= 1'b0;
       weight_capture <= 1'b0;
@@ -391,7 +408,8 @@ module tcd_sequencer #(
       window_swap <= step & (c == 4'd15) & (dx == 3'd5);
       word_swap <= step & (c[2:0] == 3'd7);
       line_read <= line_read_now;
-      load_valid <= line_read;
+      line_read_capture <= line_read;
+      load_valid <= line_read_capture;
       weight_read <= weight_read_now;
       weight_capture <= weight_read;
     end
@@ -408,8 +426,10 @@ module tcd_sequencer #(
       line_read_cell <= c;
     end
     if (line_read) begin
-      line_read_select <= line_read_slot;
-      load_index <= line_read_cell;
+      line_capture_cell <= line_read_cell;
+    end
+    if (line_read_capture) begin
+      load_index <= line_capture_cell;
     end
     if (weight_read_now) begin
       weight_read_bank <= word_wraps ? next_bank : bank;

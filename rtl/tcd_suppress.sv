@@ -28,7 +28,6 @@ module tcd_suppress (
 
   logic                row_active;
   logic [7:0]          row_y;
-  logic [7:0]          row_y_previous;
   logic                row_scale;
   logic                start;
   logic                close;
@@ -36,6 +35,7 @@ module tcd_suppress (
   logic [ENTRIES-1:0]  entry_valid;
   logic [7:0]          entry_x [ENTRIES];
   logic [7:0]          entry_y [ENTRIES];
+  logic [ENTRIES-1:0]  entry_row_near;
   logic [ENTRIES-1:0]  write_slot;
 
   logic                decide_valid;
@@ -47,11 +47,18 @@ module tcd_suppress (
   logic [ENTRIES-1:0]  next_overlap;
   logic                next_previous_overlap;
 
-  // Columns at most one apart
-  function automatic logic column_near(input logic [7:0] a, input logic [7:0] b);
-    logic [8:0] difference;
-    difference = {1'b0, a} - {1'b0, b};
-    return (difference[8:1] == 8'd0) | (difference == 9'h1ff);
+  // Columns at most one apart from the head
+  // We form the head's neighbour columns once, so each entry needs only equality compares.
+  logic [8:0] head_column;
+  logic [8:0] head_column_below;
+  logic [8:0] head_column_above;
+
+  assign head_column = {1'b0, list_head[31:24]};
+  assign head_column_below = head_column - 9'd1;
+  assign head_column_above = head_column + 9'd1;
+
+  function automatic logic column_near(input logic [7:0] x);
+    return ({1'b0, x} == head_column) | ({1'b0, x} == head_column_below) | ({1'b0, x} == head_column_above);
   endfunction
 
   // Row handover
@@ -73,7 +80,6 @@ module tcd_suppress (
   always_ff @(posedge clk) begin
     if (start) begin
       row_y <= list_y;
-      row_y_previous <= list_y - 8'd1;
       row_scale <= list_scale;
     end
   end
@@ -104,6 +110,20 @@ module tcd_suppress (
     end
   end
 
+  // Row distance of each entry
+  // The row of an entry and the current row are both fixed while a row runs, so we work out
+  // once per entry whether the entry is in row y or y - 1: when the row starts, and when the
+  // entry is written from the current row.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (start) begin
+        entry_row_near[i] <= (entry_y[i] == list_y) | (entry_y[i] == list_y - 8'd1);
+      end else if (keep && det_room && write_slot[i]) begin
+        entry_row_near[i] <= 1'b1;
+      end
+    end
+  end
+
   // Overlaps of the next candidate
   // The entry that this cycle's keep overwrites is masked, because the next candidate is decided
   // against the list without it. The word that replaces it is compared in next_previous_overlap.
@@ -112,13 +132,13 @@ module tcd_suppress (
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       next_overlap[i] = entry_valid[i]
-                      & (entry_y[i] == row_y || entry_y[i] == row_y_previous)
-                      & column_near(list_head[31:24], entry_x[i])
+                      & entry_row_near[i]
+                      & column_near(entry_x[i])
                       & ~(keep & write_slot[i]);
     end
   end
 
-  assign next_previous_overlap = keep & column_near(list_head[31:24], decide_word[31:24]);
+  assign next_previous_overlap = keep & column_near(decide_word[31:24]);
 
   // Decide stage
   always_ff @(posedge clk) begin

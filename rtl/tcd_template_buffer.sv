@@ -1,8 +1,9 @@
 // Template buffer: template input, six macros in two banks, and the weight staging.
-// Groups are written into the bank that the array is not reading, template t of a group
-// into macro t mod 3 at word (t div 3)*72 + w. Each written group, and each template
-// error, becomes an event that the sequencer takes in order, so a row whose group failed
-// ends exactly there. The read side, on its own gated clock, stages two words for each
+// Each beat is registered on entry and checked a cycle later, so tmpl_tready is a flop that
+// looks one beat ahead. Groups are written into the bank that the array is not reading,
+// template t of a group into macro t mod 3 at word (t div 3)*72 + w. Each written group,
+// and each template error, becomes an event that the sequencer takes in order, so a row
+// whose group failed ends exactly there. The read side, on its own gated clock, stages two words for each
 // template row and hands one weight byte per row and element to the array.
 module tcd_template_buffer #(
   parameter int ROWS = 8
@@ -66,8 +67,18 @@ module tcd_template_buffer #(
   logic [1:0]        occupied;
   logic              ready;
 
+  // grant register
+  logic              granted;
+  logic [7:0]        granted_count;
+
+  // entry register
+  logic              entry_valid;
+  logic [63:0]       entry_data;
+  logic              entry_last;
+  logic              entry_mark;
+
   // event queue
-  logic [1:0]        event_abort_list [EVENTS];
+  logic [1:0]        event_list [EVENTS];
   logic [1:0]        event_read;
   logic [1:0]        event_write;
   logic [2:0]        event_count;
@@ -84,24 +95,50 @@ module tcd_template_buffer #(
   logic length_error;
   logic group_done;
   logic push_abort;
-  logic error;
   logic consume;
 
-  assign accept = tmpl_tvalid & ready;
-  assign mark = tmpl_tuser[0];
+  // A grant takes effect one cycle after the sequencer gives it, so the look-ahead below
+  // starts from local flops.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      granted <= 1'b0;
+      granted_count <= 8'd0;
+    end else begin
+      granted <= set_grant;
+      granted_count <= set_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= tmpl_tvalid & ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tmpl_tvalid & ready) begin
+      entry_data <= tmpl_tdata;
+      entry_last <= tmpl_tlast;
+      entry_mark <= tmpl_tuser[0];
+    end
+  end
+
+  assign accept = entry_valid;
+  assign mark = entry_mark;
   assign template_last = (template_index == 4'(ROWS - 1)) | ((group_base + 8'(template_index) + 8'd1) == count);
   assign beat_last = (word == 7'd71) & template_last;
   assign group_last = ((9'(group_base) + 9'(ROWS)) >= 9'(count));
 
   // A mark inside a set ends the set in progress and starts a new one with this beat,
   // unless the beat also carries tlast and is dropped.
-  assign start_set = accept & mark & ((mode != M_SET) | ~tmpl_tlast);
+  assign start_set = accept & mark & ((mode != M_SET) | ~entry_last);
   assign fail_set = accept & ~mark & (mode == M_START);
   assign data_beat = accept & ~mark & (mode == M_SET);
-  assign length_error = data_beat & (tmpl_tlast != beat_last);
-  assign group_done = data_beat & beat_last & tmpl_tlast;
-  assign push_abort = fail_set | length_error | (accept & mark & (mode == M_SET)) | (start_set & tmpl_tlast);
-  assign error = push_abort;
+  assign length_error = data_beat & (entry_last != beat_last);
+  assign group_done = data_beat & beat_last & entry_last;
+  assign push_abort = fail_set | length_error | (accept & mark & (mode == M_SET)) | (start_set & entry_last);
   assign consume = start_set | fail_set;
 
   // writer
@@ -123,7 +160,7 @@ module tcd_template_buffer #(
       occupied_next[bank_release_id] = 1'b0;
     end
     if (start_set) begin
-      mode_next = tmpl_tlast ? M_DISCARD : M_SET;
+      mode_next = entry_last ? M_DISCARD : M_SET;
       word_next = 7'd1;
       template_index_next = 4'd0;
     end else if (fail_set | length_error | (accept & mark)) begin
@@ -144,8 +181,76 @@ module tcd_template_buffer #(
         word_next = word + 7'd1;
       end
     end
-    credit_next = credit + (set_grant ? 3'sd1 : 3'sd0) - (consume ? 3'sd1 : 3'sd0);
+    credit_next = credit + (granted ? 3'sd1 : 3'sd0) - (consume ? 3'sd1 : 3'sd0);
     event_count_next = event_count + 3'(push_abort | group_done) - 3'(event_pop);
+  end
+
+  // Room for one more beat in a writer state
+  function automatic logic room(input logic [1:0]        room_mode,
+                                input logic signed [2:0] room_credit,
+                                input logic [2:0]        room_events,
+                                input logic              group_start,
+                                input logic              bank_free);
+    if (room_mode == M_SET) begin
+      return (room_events < 3'(EVENTS)) & (room_credit >= 3'sd0) & (~group_start | bank_free);
+    end else begin
+      return (room_events < 3'(EVENTS)) & (room_credit > 3'sd0) & bank_free;
+    end
+  endfunction
+
+  // Look-ahead over a beat taken this cycle
+  // The beat taken from the port this cycle is checked only in the next one, so tready for
+  // the beat after it is worked out here for each value of its mark and tlast. Grants and
+  // releases of the next cycle are left out, which can only hold a beat back. Word 71 is
+  // reached only within a template, so the current template_last and group_last apply.
+  logic       group_start_next;
+  logic       beat_last_next;
+  logic [3:0] room_ahead;
+
+  assign group_start_next = (word_next == 7'd0) & (template_index_next == 4'd0);
+  assign beat_last_next = (word_next == 7'd71) & template_last;
+
+  always_comb begin
+    for (int v = 0; v < 4; v++) begin
+      logic              ahead_mark;
+      logic              ahead_last;
+      logic              ahead_start;
+      logic              ahead_fail;
+      logic              ahead_data;
+      logic              ahead_error;
+      logic              ahead_done;
+      logic              ahead_abort;
+      logic [1:0]        ahead_mode;
+      logic signed [2:0] ahead_credit;
+      logic [2:0]        ahead_events;
+      logic              ahead_group_start;
+      logic              ahead_bank_free;
+
+      ahead_mark = v[1];
+      ahead_last = v[0];
+      ahead_start = ahead_mark & ((mode_next != M_SET) | ~ahead_last);
+      ahead_fail = ~ahead_mark & (mode_next == M_START);
+      ahead_data = ~ahead_mark & (mode_next == M_SET);
+      ahead_error = ahead_data & (ahead_last != beat_last_next);
+      ahead_done = ahead_data & beat_last_next & ahead_last;
+      ahead_abort = ahead_fail | ahead_error | (ahead_mark & (mode_next == M_SET)) | (ahead_start & ahead_last);
+
+      if (ahead_start) begin
+        ahead_mode = ahead_last ? M_DISCARD : M_SET;
+      end else if (ahead_fail | ahead_error | ahead_mark) begin
+        ahead_mode = M_DISCARD;
+      end else if (ahead_done) begin
+        ahead_mode = group_last ? M_START : M_SET;
+      end else begin
+        ahead_mode = mode_next;
+      end
+
+      ahead_credit = credit_next - ((ahead_start | ahead_fail) ? 3'sd1 : 3'sd0);
+      ahead_events = event_count_next + 3'(ahead_abort | ahead_done);
+      ahead_group_start = ahead_done | (~ahead_start & ~ahead_data & group_start_next);
+      ahead_bank_free = ahead_done ? ~occupied_next[~write_bank_next] : ~occupied_next[write_bank_next];
+      room_ahead[v] = room(ahead_mode, ahead_credit, ahead_events, ahead_group_start, ahead_bank_free);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -170,16 +275,16 @@ module tcd_template_buffer #(
       template_index <= template_index_next;
       write_bank <= write_bank_next;
       occupied <= occupied_next;
-      tmpl_error <= error;
+      tmpl_error <= push_abort;
 
-      // set count, taken with the grant that the set uses
-      if (set_grant) begin
-        grant_count <= set_count;
+      // set count of the granted row
+      if (granted) begin
+        grant_count <= granted_count;
       end
       if (consume) begin
-        count <= (credit > 3'sd0) ? grant_count : set_count;
-      end else if (set_grant & (credit < 3'sd0)) begin
-        count <= set_count;
+        count <= (credit > 3'sd0) ? grant_count : granted_count;
+      end else if (granted & (credit < 3'sd0)) begin
+        count <= granted_count;
       end
 
       // template placement
@@ -202,11 +307,11 @@ module tcd_template_buffer #(
         group_base <= group_last ? 8'd0 : group_base + GROUP;
       end
 
-      // ready for the next beat
-      if (mode_next == M_SET) begin
-        ready <= (event_count_next != 3'(EVENTS)) & (credit_next >= 3'sd0) & ((word_next != 7'd0) | (template_index_next != 4'd0) | ~occupied_next[write_bank_next]);
+      // The port bits only select among the precomputed answers.
+      if (tmpl_tvalid & ready) begin
+        ready <= room_ahead[{tmpl_tuser[0], tmpl_tlast}];
       end else begin
-        ready <= (event_count_next != 3'(EVENTS)) & (credit_next > 3'sd0) & ~occupied_next[write_bank_next];
+        ready <= room(mode_next, credit_next, event_count_next, group_start_next, ~occupied_next[write_bank_next]);
       end
     end
   end
@@ -232,13 +337,13 @@ module tcd_template_buffer #(
 
   always_ff @(posedge clk) begin
     if (push_abort | group_done) begin
-      event_abort_list[event_write] <= {push_abort, write_bank};
+      event_list[event_write] <= {push_abort, write_bank};
     end
   end
 
   assign event_valid = (event_count != 3'd0);
-  assign event_abort = event_abort_list[event_read][1];
-  assign event_bank = event_abort_list[event_read][0];
+  assign event_abort = event_list[event_read][1];
+  assign event_bank = event_list[event_read][0];
 
   // write request
   logic        write_valid;
@@ -257,14 +362,14 @@ module tcd_template_buffer #(
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      write_data <= tmpl_tdata;
+      write_data <= entry_data;
       write_bank_q <= write_bank;
       write_macro <= start_set ? 2'd0 : template_macro;
       write_address <= start_set ? 8'd0 : template_offset + 8'(word);
     end
   end
 
-  // macros: bank b holds macros 3b .. 3b+2
+  // macros, three a bank
   logic [63:0] read_data [6];
 
   for (genvar i = 0; i < 6; i++) begin : g_macro

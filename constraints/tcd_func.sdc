@@ -70,6 +70,13 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 set_max_delay 666.67 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# Scan ports
+# The chains shift only in the shift mode, so here the ports keep half a core period outside, as the shift mode gives them of its own period.
+set_input_delay {*}$core -max 333 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 333 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
 # Scan outputs
 # The chains are observed only while shifting, which the shift mode times, so functional paths to scan_out are not timed.
 set_false_path -to [get_ports {scan_out[*]}]

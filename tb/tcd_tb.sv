@@ -1070,6 +1070,35 @@ module tcd_tb;
   //--------------------------------------------------------------------------------------------
   // ring: register map, refusals, forwarding, commit rules
   //--------------------------------------------------------------------------------------------
+  // Distinct nonzero words for every entry, different in each round
+  function automatic logic [31:0] table_bias_word(int t, int round);
+    return (32'(t + 1) * 32'h0001_3579 + 32'(round) * 32'h0155_5555) & 32'h03FF_FFFF;
+  endfunction
+
+  function automatic logic [31:0] table_score_word(int t, int round);
+    logic [15:0] threshold;
+    threshold = 16'(32'(t + 1) * 32'h0B3D) ^ (round ? 16'hFFFF : 16'h0000);
+    return {12'd0, 4'(3 * t + 1 + 8 * round), threshold};
+  endfunction
+
+  // Each entry reads back what was written to it, after the whole table was written and while
+  // the other entries are read. A read request carries 0 as its data word, so a read that
+  // wrongly writes the entry shows as a 0 field, and the two rounds write different shifts.
+  task automatic check_table_words();
+    for (int round = 0; round < 2; round++) begin
+      for (int t = 0; t < stim.max_templates; t++) begin
+        reg_write(ADDR_BIAS + 2 * t, table_bias_word(t, round));
+        reg_write(ADDR_SCORE + 2 * t, table_score_word(t, round));
+      end
+      for (int t = 0; t < stim.max_templates; t++) begin
+        reg_expect(ADDR_BIAS + 2 * t, table_bias_word(t, round), 32'h03FF_FFFF,
+                   $sformatf("BIAS[%0d] in round %0d", t, round));
+        reg_expect(ADDR_SCORE + 2 * t, table_score_word(t, round), 32'h000F_FFFF,
+                   $sformatf("SCORE[%0d] in round %0d", t, round));
+      end
+    end
+  endtask
+
   task automatic test_ring();
     logic [31:0] data;
     logic [31:0] read_data;
@@ -1113,6 +1142,7 @@ module tcd_tb;
     reg_expect(ADDR_SCORE + 2 * 3, 32'h000F_8000, 32'h000F_FFFF, "SCORE[3]");
     reg_expect(ADDR_BIAS + 2 * (stim.max_templates - 1), 32'h01FF_FFFF, 32'h03FF_FFFF, "last BIAS");
     reg_expect(ADDR_SCORE + 2 * (stim.max_templates - 1), 32'h0007_7FFF, 32'h000F_FFFF, "last SCORE");
+    check_table_words();
 
     // Unmapped addresses
     unmapped = '{'h007, 'h00B, 'h00F, 'h100, 'h3FF, 'h400 + 2 * stim.max_templates,
@@ -1562,7 +1592,44 @@ module tcd_tb;
     det_stall = 1'b0;
     wait_detections(20000.0, "row held at the end of a frame");
     quiet_check(2000);
+    stall_into_array(count, half_row_ns);
     check_counters();
+  endtask
+
+  // Backpressure that reaches the array. Single-weight templates at shift 0 and threshold 1
+  // make every sum a score, so a sum that changes while a pass waits at its last element
+  // shows as a detection. An empty row is queued ahead of a row of twelve detections, so that
+  // the detection FIFO fills up behind a word with det_tlast.
+  task automatic stall_into_array(int count, real half_row_ns);
+    int rows_before;
+    wait_not_busy(20000.0);
+    for (int t = 0; t < count; t++) begin
+      stim.weights_single(t, stim.element_of(0, 0, t), 1);
+      program_template(t, 0, 0, 1);
+    end
+    stim.load_weights();
+    rows_before = rows_done;
+    det_stall = 1'b1;
+
+    // Empty row, then twelve detections apart
+    stim.features_clear();
+    stim.push_frame(1, 6, count);
+    for (int i = 0; i < 12; i++)
+      stim.feature_store[0][24 + 8 * i][i % count] = 8'(200 - i);
+    stim.push_frame(1, 6, count);
+
+    // Rows computed while the scorer waits, each with one detection away from the first block
+    for (int f = 0; f < 4; f++) begin
+      stim.features_clear();
+      stim.feature_store[0][60 + 10 * f][f % count] = 8'(33 + f);
+      stim.push_frame(1, 6, count);
+    end
+    #(half_row_ns * 5.0);
+    if (rows_done != rows_before)
+      fail("rows left the detection port while det_tready was low");
+    det_stall = 1'b0;
+    wait_detections(half_row_ns * 3.0 + 20000.0, "rows after the stall into the array");
+    quiet_check(2000);
   endtask
 
   //--------------------------------------------------------------------------------------------

@@ -331,8 +331,11 @@ module tcd_array #(
 
   // status
   assign drain_free = ~drain_full;
-  assign array_busy = valid_1 | (|valid_2) | (|valid_3) | (|drain_load) | tag_pending | drain_full | token_pending | (queue_count != 2'd0);
-  assign drain_wake = (element_valid & element_last) | token_request | array_busy;
+  // The stage valids are copied once per row, so one copy of each stands for all of them.
+  assign array_busy = valid_1 | valid_2[0] | valid_3[0] | drain_load[0] | tag_pending | drain_full | token_pending | (queue_count != 2'd0);
+  // A sum or token reaches the queue head only in the cycle after drain_full or token_pending,
+  // so these flops and the queue wake the scorer early enough, through a short path.
+  assign drain_wake = drain_full | token_pending | (queue_count != 2'd0);
   assign wake = wake_in | array_busy;
 
 endmodule

@@ -27,14 +27,15 @@ module tcd_det_out (
 
   logic               push;
   logic [41:0]        push_word;
-  logic               pop;
 
   logic [41:0]        fifo_word [DEPTH];
   logic [DEPTH-1:0]   fifo_last;
   logic [1:0]         write_pointer;
   logic [1:0]         read_pointer;
-  logic [2:0]         count;
-  logic [2:0]         count_next;
+  logic [DEPTH-1:0]   filled;
+  logic [DEPTH-1:0]   filled_taken;
+  logic [DEPTH-1:0]   filled_held;
+  logic               taken;
 
   // Hold register
   always_ff @(posedge clk) begin
@@ -72,28 +73,36 @@ module tcd_det_out (
   end
 
   // Pointers and fill level
-  assign pop = det_tvalid & det_tready;
-  assign count_next = count + {2'd0, push} - {2'd0, pop};
+  // det_tready arrives late in the cycle, so the fill level is kept as a thermometer code and
+  // worked out for a beat taken and a beat not taken, and the port only selects between them.
+  assign taken = det_tready & filled[0];
+  assign filled_taken = push ? filled : {1'b0, filled[DEPTH-1:1]};
+  assign filled_held = push ? {filled[DEPTH-2:0], 1'b1} : filled;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
-      count <= 3'd0;
+      filled <= '0;
       det_room <= 1'b0;
     end else begin
       write_pointer <= write_pointer + {1'b0, push};
-      read_pointer <= read_pointer + {1'b0, pop};
-      count <= count_next;
-      det_room <= count_next <= 3'd2;
+      if (taken) begin
+        read_pointer <= read_pointer + 2'd1;
+        filled <= filled_taken;
+        det_room <= ~filled_taken[2];
+      end else begin
+        filled <= filled_held;
+        det_room <= ~filled_held[2];
+      end
     end
   end
 
   // Stream outputs
-  assign det_tvalid = (count != 3'd0) & ~rst;
+  assign det_tvalid = filled[0] & ~rst;
   assign det_tdata = {22'd0, fifo_word[read_pointer]};
   assign det_tlast = fifo_last[read_pointer];
 
-  assign busy = hold_valid | (count != 3'd0);
+  assign busy = hold_valid | filled[0];
 
 endmodule

@@ -1,9 +1,10 @@
 // Bias, shift and threshold of every template, for the scorer and the registers.
 // Each template has a BIAS word and a SCORE word. Every word carries a valid bit that reset
 // clears, so the table reads 0 after reset while its data flops have no reset. The scorer port
-// and the register port each register their index decoded to one bit per entry, and register
-// the AND-OR of the entries on exit, so an entry appears two cycles after its index. The
-// register port also folds the valid bits and the field into its decoded selects.
+// and the register port each register their index decoded to one bit per entry, register the
+// AND-OR over each slice of sixteen entries, and register the OR of the slices on exit, so an
+// entry appears three cycles after its index. The register port also folds the valid bits and
+// the field into its decoded selects.
 module tcd_param_table
   import tcd_pkg::*;
 #(
@@ -39,15 +40,21 @@ module tcd_param_table
   logic [ENTRIES-1:0]         score_entry;
   logic [ENTRIES-1:0]         score_bias_select;
   logic [ENTRIES-1:0]         score_word_select;
+  logic [BIAS_WIDTH-1:0]      slice_bias_read      [ROWS];
+  logic [SHIFT_WIDTH-1:0]     slice_shift_read     [ROWS];
+  logic [THRESHOLD_WIDTH-1:0] slice_threshold_read [ROWS];
+  logic [BIAS_WIDTH-1:0]      score_slice_bias      [ROWS];
+  logic [SHIFT_WIDTH-1:0]     score_slice_shift     [ROWS];
+  logic [THRESHOLD_WIDTH-1:0] score_slice_threshold [ROWS];
   logic [BIAS_WIDTH-1:0]      score_bias_read;
   logic [SHIFT_WIDTH-1:0]     score_shift_read;
   logic [THRESHOLD_WIDTH-1:0] score_threshold_read;
 
   logic [ENTRIES-1:0]         register_bias_select;
   logic [ENTRIES-1:0]         register_word_select;
-  logic [BIAS_WIDTH-1:0]      register_bias_read;
-  logic [SHIFT_WIDTH-1:0]     register_shift_read;
-  logic [THRESHOLD_WIDTH-1:0] register_threshold_read;
+  logic [BIAS_WIDTH-1:0]      slice_register_read [ROWS];
+  logic [BIAS_WIDTH-1:0]      register_slice      [ROWS];
+  logic [BIAS_WIDTH-1:0]      register_read;
 
   // Write decode
   always_comb begin
@@ -94,36 +101,50 @@ module tcd_param_table
   assign score_bias_select = score_entry & bias_valid;
   assign score_word_select = score_entry & score_valid;
 
-  // Scorer read, AND-OR over the entries
+  // Slice reads, AND-OR over sixteen entries
+  always_comb begin
+    for (int s = 0; s < ROWS; s++) begin
+      slice_bias_read[s] = '0;
+      slice_shift_read[s] = '0;
+      slice_threshold_read[s] = '0;
+      slice_register_read[s] = '0;
+      for (int k = 16 * s; k < 16 * s + 16; k++) begin
+        slice_bias_read[s] = slice_bias_read[s] | (bias[k] & {BIAS_WIDTH{score_bias_select[k]}});
+        slice_shift_read[s] = slice_shift_read[s] | (shift[k] & {SHIFT_WIDTH{score_word_select[k]}});
+        slice_threshold_read[s] = slice_threshold_read[s] | (threshold[k] & {THRESHOLD_WIDTH{score_word_select[k]}});
+        slice_register_read[s] = slice_register_read[s] | (bias[k] & {BIAS_WIDTH{register_bias_select[k]}});
+        slice_register_read[s] = slice_register_read[s] | (BIAS_WIDTH'({shift[k], threshold[k]}) & {BIAS_WIDTH{register_word_select[k]}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    score_slice_bias <= slice_bias_read;
+    score_slice_shift <= slice_shift_read;
+    score_slice_threshold <= slice_threshold_read;
+    register_slice <= slice_register_read;
+  end
+
+  // Output registers, OR over the slices
+  // At most one entry is selected, so every other slice holds zero.
   always_comb begin
     score_bias_read = '0;
     score_shift_read = '0;
     score_threshold_read = '0;
-    for (int t = 0; t < ENTRIES; t++) begin
-      score_bias_read = score_bias_read | (bias[t] & {BIAS_WIDTH{score_bias_select[t]}});
-      score_shift_read = score_shift_read | (shift[t] & {SHIFT_WIDTH{score_word_select[t]}});
-      score_threshold_read = score_threshold_read | (threshold[t] & {THRESHOLD_WIDTH{score_word_select[t]}});
+    register_read = '0;
+    for (int s = 0; s < ROWS; s++) begin
+      score_bias_read = score_bias_read | score_slice_bias[s];
+      score_shift_read = score_shift_read | score_slice_shift[s];
+      score_threshold_read = score_threshold_read | score_slice_threshold[s];
+      register_read = register_read | register_slice[s];
     end
   end
 
-  // Register read
-  always_comb begin
-    register_bias_read = '0;
-    register_shift_read = '0;
-    register_threshold_read = '0;
-    for (int t = 0; t < ENTRIES; t++) begin
-      register_bias_read = register_bias_read | (bias[t] & {BIAS_WIDTH{register_bias_select[t]}});
-      register_shift_read = register_shift_read | (shift[t] & {SHIFT_WIDTH{register_word_select[t]}});
-      register_threshold_read = register_threshold_read | (threshold[t] & {THRESHOLD_WIDTH{register_word_select[t]}});
-    end
-  end
-
-  // Output registers
   always_ff @(posedge clk) begin
     score_bias <= score_bias_read;
     score_shift <= score_shift_read;
     score_threshold <= score_threshold_read;
-    table_rdata <= {12'd0, register_shift_read, register_threshold_read} | {{(32 - BIAS_WIDTH){1'b0}}, register_bias_read};
+    table_rdata <= {{(32 - BIAS_WIDTH){1'b0}}, register_read};
   end
 
 endmodule

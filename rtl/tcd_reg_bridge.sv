@@ -101,7 +101,7 @@ module tcd_reg_bridge
   );
 
   // Core side handshake
-  // A ring reset lasts longer than a core access (8 clk cycles against 5), so req can never
+  // A ring reset lasts longer than a core access (8 clk cycles against 6), so req can never
   // fall and rise again while an access runs, and the core side needs no busy state.
   assign start = req_seen & req_low_seen;
 

@@ -1,8 +1,9 @@
 // Configuration and status registers of the core, reached from the ring through the bridge.
-// An access takes three cycles: the address is decoded, then the write is applied and the
-// status decided, then the read data and status are registered and held for the bridge until
-// the next access. CONTROL, HEIGHT and COUNT are shadows that COMMIT arms, and the armed set is
-// copied into the active set at the first cell of a full-scale frame.
+// An access takes four cycles: the address is decoded, then the write is applied and the
+// status decided, then the parameter table finishes its read, then the read data and status
+// are registered and held for the bridge until the next access. CONTROL, HEIGHT and COUNT are
+// shadows that COMMIT arms, and the armed set is copied into the active set at the first cell
+// of a full-scale frame.
 module tcd_regs
   import tcd_pkg::*;
 #(
@@ -48,6 +49,7 @@ module tcd_regs
   localparam logic [7:0] COUNT_RESET = 8'(ENTRIES);
 
   logic        step_apply;
+  logic        step_read;
   logic        step_reply;
 
   logic        select_id;
@@ -84,11 +86,13 @@ module tcd_regs
   always_ff @(posedge clk) begin
     if (rst) begin
       step_apply <= 1'b0;
+      step_read <= 1'b0;
       step_reply <= 1'b0;
       reg_done <= 1'b0;
     end else begin
       step_apply <= reg_access;
-      step_reply <= step_apply;
+      step_read <= step_apply;
+      step_reply <= step_read;
       reg_done <= step_reply;
     end
   end

@@ -1,6 +1,6 @@
 // Scores the drained sums and passes those at or above threshold on as candidates.
 // A sum gets its template's bias, a rounding half and an arithmetic shift, is saturated to 16 bits
-// and leaves as a candidate seven cycles after it was taken. The row-end token closes the drain
+// and leaves as a candidate eight cycles after it was taken. The row-end token closes the drain
 // until every candidate ahead of it has been written and the candidate buffer has swapped banks,
 // so the pipeline never holds two rows.
 module tcd_scorer (
@@ -42,6 +42,11 @@ module tcd_scorer (
   logic [25:0]        lookup_sum;
   logic [7:0]         lookup_tid;
   logic [7:0]         lookup_x;
+
+  logic               fetch_valid;
+  logic [25:0]        fetch_sum;
+  logic [7:0]         fetch_tid;
+  logic [7:0]         fetch_x;
 
   logic               table_valid;
   logic [25:0]        table_sum;
@@ -110,14 +115,15 @@ module tcd_scorer (
     end
   end
 
-  assign pipeline_busy = lookup_valid | table_valid | biased_valid | rounded_valid
-                       | coarse_valid | saturated_valid | cand_valid;
+  assign pipeline_busy = lookup_valid | fetch_valid | table_valid | biased_valid
+                       | rounded_valid | coarse_valid | saturated_valid | cand_valid;
   assign row_end = row_end_pending & ~pipeline_busy;
 
   // Valid bits
   always_ff @(posedge clk) begin
     if (rst) begin
       lookup_valid <= 1'b0;
+      fetch_valid <= 1'b0;
       table_valid <= 1'b0;
       biased_valid <= 1'b0;
       rounded_valid <= 1'b0;
@@ -126,7 +132,8 @@ module tcd_scorer (
       cand_valid <= 1'b0;
     end else begin
       lookup_valid <= accept & ~drain_mask & ~drain_row_end;
-      table_valid <= lookup_valid;
+      fetch_valid <= lookup_valid;
+      table_valid <= fetch_valid;
       biased_valid <= table_valid;
       rounded_valid <= biased_valid;
       coarse_valid <= rounded_valid;
@@ -140,9 +147,12 @@ module tcd_scorer (
     lookup_sum <= drain_sum;
     lookup_tid <= drain_tid;
     lookup_x <= drain_x;
-    table_sum <= lookup_sum;
-    table_tid <= lookup_tid;
-    table_x <= lookup_x;
+    fetch_sum <= lookup_sum;
+    fetch_tid <= lookup_tid;
+    fetch_x <= lookup_x;
+    table_sum <= fetch_sum;
+    table_tid <= fetch_tid;
+    table_x <= fetch_x;
   end
 
   // Bias

@@ -456,10 +456,24 @@ module tcd_sequencer #(
   always_ff @(posedge clk) begin
     if (rst) begin
       wake <= 1'b0;
-      front_busy <= 1'b0;
     end else begin
       wake <= (state != S_IDLE);
-      front_busy <= feature_busy | (state != S_IDLE) | array_busy;
+    end
+  end
+
+  // Busy level
+  // The feature input's busy level is registered first. wake and array_active follow the
+  // state and the array one cycle late as well, so the three terms stay aligned and their OR
+  // has no gap when work passes from one to the next.
+  logic feature_active;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      feature_active <= 1'b0;
+      front_busy <= 1'b0;
+    end else begin
+      feature_active <= feature_busy;
+      front_busy <= feature_active | wake | array_active;
     end
   end
 

@@ -148,6 +148,7 @@ module tcd_template_buffer #(
   logic              write_bank_next;
   logic [6:0]        word_next;
   logic [3:0]        template_index_next;
+  logic [2:0]        event_count_held;
   logic [2:0]        event_count_next;
 
   always_comb begin
@@ -182,7 +183,8 @@ module tcd_template_buffer #(
       end
     end
     credit_next = credit + (granted ? 3'sd1 : 3'sd0) - (consume ? 3'sd1 : 3'sd0);
-    event_count_next = event_count + 3'(push_abort | group_done) - 3'(event_pop);
+    event_count_held = event_count + 3'(push_abort | group_done);
+    event_count_next = event_count_held - 3'(event_pop);
   end
 
   // Room for one more beat in a writer state
@@ -203,53 +205,63 @@ module tcd_template_buffer #(
   // the beat after it is worked out here for each value of its mark and tlast. Grants and
   // releases of the next cycle are left out, which can only hold a beat back. Word 71 is
   // reached only within a template, so the current template_last and group_last apply.
+  // The sequencer's event_pop comes late as well, so each answer is also worked out with and
+  // without a pop, and the pop and the port bits only select.
   logic       group_start_next;
   logic       beat_last_next;
-  logic [3:0] room_ahead;
+  logic [3:0] room_ahead [2];
+  logic [1:0] room_now;
 
   assign group_start_next = (word_next == 7'd0) & (template_index_next == 4'd0);
   assign beat_last_next = (word_next == 7'd71) & template_last;
 
   always_comb begin
-    for (int v = 0; v < 4; v++) begin
-      logic              ahead_mark;
-      logic              ahead_last;
-      logic              ahead_start;
-      logic              ahead_fail;
-      logic              ahead_data;
-      logic              ahead_error;
-      logic              ahead_done;
-      logic              ahead_abort;
-      logic [1:0]        ahead_mode;
-      logic signed [2:0] ahead_credit;
-      logic [2:0]        ahead_events;
-      logic              ahead_group_start;
-      logic              ahead_bank_free;
+    for (int p = 0; p < 2; p++) begin
+      logic [2:0] events_after;
 
-      ahead_mark = v[1];
-      ahead_last = v[0];
-      ahead_start = ahead_mark & ((mode_next != M_SET) | ~ahead_last);
-      ahead_fail = ~ahead_mark & (mode_next == M_START);
-      ahead_data = ~ahead_mark & (mode_next == M_SET);
-      ahead_error = ahead_data & (ahead_last != beat_last_next);
-      ahead_done = ahead_data & beat_last_next & ahead_last;
-      ahead_abort = ahead_fail | ahead_error | (ahead_mark & (mode_next == M_SET)) | (ahead_start & ahead_last);
+      events_after = event_count_held - 3'(p);
+      room_now[p] = room(mode_next, credit_next, events_after, group_start_next, ~occupied_next[write_bank_next]);
 
-      if (ahead_start) begin
-        ahead_mode = ahead_last ? M_DISCARD : M_SET;
-      end else if (ahead_fail | ahead_error | ahead_mark) begin
-        ahead_mode = M_DISCARD;
-      end else if (ahead_done) begin
-        ahead_mode = group_last ? M_START : M_SET;
-      end else begin
-        ahead_mode = mode_next;
+      for (int v = 0; v < 4; v++) begin
+        logic              ahead_mark;
+        logic              ahead_last;
+        logic              ahead_start;
+        logic              ahead_fail;
+        logic              ahead_data;
+        logic              ahead_error;
+        logic              ahead_done;
+        logic              ahead_abort;
+        logic [1:0]        ahead_mode;
+        logic signed [2:0] ahead_credit;
+        logic [2:0]        ahead_events;
+        logic              ahead_group_start;
+        logic              ahead_bank_free;
+
+        ahead_mark = v[1];
+        ahead_last = v[0];
+        ahead_start = ahead_mark & ((mode_next != M_SET) | ~ahead_last);
+        ahead_fail = ~ahead_mark & (mode_next == M_START);
+        ahead_data = ~ahead_mark & (mode_next == M_SET);
+        ahead_error = ahead_data & (ahead_last != beat_last_next);
+        ahead_done = ahead_data & beat_last_next & ahead_last;
+        ahead_abort = ahead_fail | ahead_error | (ahead_mark & (mode_next == M_SET)) | (ahead_start & ahead_last);
+
+        if (ahead_start) begin
+          ahead_mode = ahead_last ? M_DISCARD : M_SET;
+        end else if (ahead_fail | ahead_error | ahead_mark) begin
+          ahead_mode = M_DISCARD;
+        end else if (ahead_done) begin
+          ahead_mode = group_last ? M_START : M_SET;
+        end else begin
+          ahead_mode = mode_next;
+        end
+
+        ahead_credit = credit_next - ((ahead_start | ahead_fail) ? 3'sd1 : 3'sd0);
+        ahead_events = events_after + 3'(ahead_abort | ahead_done);
+        ahead_group_start = ahead_done | (~ahead_start & ~ahead_data & group_start_next);
+        ahead_bank_free = ahead_done ? ~occupied_next[~write_bank_next] : ~occupied_next[write_bank_next];
+        room_ahead[p][v] = room(ahead_mode, ahead_credit, ahead_events, ahead_group_start, ahead_bank_free);
       end
-
-      ahead_credit = credit_next - ((ahead_start | ahead_fail) ? 3'sd1 : 3'sd0);
-      ahead_events = event_count_next + 3'(ahead_abort | ahead_done);
-      ahead_group_start = ahead_done | (~ahead_start & ~ahead_data & group_start_next);
-      ahead_bank_free = ahead_done ? ~occupied_next[~write_bank_next] : ~occupied_next[write_bank_next];
-      room_ahead[v] = room(ahead_mode, ahead_credit, ahead_events, ahead_group_start, ahead_bank_free);
     end
   end
 
@@ -307,11 +319,11 @@ module tcd_template_buffer #(
         group_base <= group_last ? 8'd0 : group_base + GROUP;
       end
 
-      // The port bits only select among the precomputed answers.
+      // The port bits and the pop only select among the precomputed answers.
       if (tmpl_tvalid & ready) begin
-        ready <= room_ahead[{tmpl_tuser[0], tmpl_tlast}];
+        ready <= room_ahead[event_pop][{tmpl_tuser[0], tmpl_tlast}];
       end else begin
-        ready <= room(mode_next, credit_next, event_count_next, group_start_next, ~occupied_next[write_bank_next]);
+        ready <= room_now[event_pop];
       end
     end
   end

@@ -1,4 +1,4 @@
-# Build of tcd from RTL through placement
+# Build of tcd from RTL to GDS
 
 include flow/config.mk
 include tools/tools.mk
@@ -13,9 +13,10 @@ export RESULT_DIR := $(BUILD)
 export REPORT_DIR := $(BUILD)/reports
 export FUNC_SDC := constraints/tcd_func.sdc
 export SHIFT_SDC := constraints/tcd_shift.sdc
+PYTHON_EXE ?= python3
 
-.PHONY: all synth floorplan scan pdn place picture early clean
-all: picture
+.PHONY: all synth floorplan scan pdn place cts grt route fill gds checks placed-checks picture final_picture early clean
+all: picture gds final_picture
 
 # Each stage runs again only when the content of its inputs, its settings or the tools change.
 # The stamp BUILD/STAGE.hash keeps their hash; the run time goes to BUILD/reports/STAGE.time.
@@ -60,15 +61,82 @@ pdn: scan
 	  $(BUILD)/4_pdn.odb)
 
 place: pdn
-	$(call stage,place,flow/setup.tcl flow/rc.tcl flow/place.tcl $(FUNC_SDC) $(BUILD)/4_pdn.odb, \
-	  $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(PORT_BUFFER_CELL) $(LAYOUT_DONT_USE_CELLS) $(PLACE_DONT_USE_CELLS), \
+	$(call stage,place,flow/setup.tcl flow/rc.tcl flow/place.tcl flow/stitch.tcl $(FUNC_SDC) $(BUILD)/4_pdn.odb, \
+	  $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(MACRO_CHANNEL_BLOCKAGE) $(PORT_BUFFER_CELL) $(LAYOUT_DONT_USE_CELLS) $(PLACE_DONT_USE_CELLS) $(LOCKUP_CELL), \
 	  $(call run_layout,flow/place.tcl), \
-	  $(BUILD)/5_place.odb $(BUILD)/placed.def)
+	  $(BUILD)/5_place.odb $(BUILD)/placed.def $(REPORT_DIR)/scan_chains.rpt)
+
+cts: place
+	$(call stage,cts,flow/setup.tcl flow/rc.tcl flow/timing.tcl flow/cts.tcl $(FUNC_SDC) $(BUILD)/5_place.odb, \
+	  $(TIMING_CORNERS) $(FAST_LIB_FILES) $(ROOT_GATE_PATTERN) $(CLOCK_WIRE_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) \
+	  $(CTS_SINK_CLUSTER_SIZE) $(CTS_SINK_CLUSTER_DIAMETER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LAYOUT_DONT_USE_CELLS), \
+	  CORNERS="$(TIMING_CORNERS)" $(call run_layout,flow/cts.tcl), \
+	  $(BUILD)/6_cts.odb $(BUILD)/cts.def)
+
+grt: cts
+	$(call stage,grt,flow/setup.tcl flow/rc.tcl flow/timing.tcl flow/grt.tcl $(FUNC_SDC) $(BUILD)/6_cts.odb, \
+	  $(TIMING_CORNERS) $(FAST_LIB_FILES) $(CLOCK_WIRE_LAYER) $(ROUTE_LAYER_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LAYOUT_DONT_USE_CELLS), \
+	  CORNERS="$(TIMING_CORNERS)" $(call run_layout,flow/grt.tcl), \
+	  $(BUILD)/7_grt.odb $(BUILD)/route.guide)
+
+route: grt
+	$(call stage,route,flow/setup.tcl flow/rc.tcl flow/timing.tcl flow/drt.tcl $(ROUTE_HOOK) $(FUNC_SDC) $(BUILD)/7_grt.odb, \
+	  $(TIMING_CORNERS) $(FAST_LIB_FILES) $(ROUTE_TIME_LIMIT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LAYOUT_DONT_USE_CELLS), \
+	  CORNERS="$(TIMING_CORNERS)" $(call run_layout,flow/drt.tcl), \
+	  $(BUILD)/8_route.odb)
+
+fill: route
+	$(call stage,fill,flow/setup.tcl flow/timing.tcl flow/fill.tcl $(BUILD)/8_route.odb, \
+	  $(FILL_CELLS) $(POWER_NET) $(GROUND_NET), \
+	  $(call run_layout,flow/fill.tcl), \
+	  $(BUILD)/9_final.odb $(BUILD)/final.def $(BUILD)/final.v)
+
+gds: fill
+	$(call stage,gds,flow/gds.py $(BUILD)/final.def,, \
+	  $(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $(BUILD)/$(DESIGN_TOP).gds, \
+	  $(BUILD)/$(DESIGN_TOP).gds)
 
 picture: place
 	$(call stage,picture,flow/picture.tcl $(BUILD)/placed.def,, \
-	  PICTURE=$(BUILD)/tcd_placed.png $(call run_picture,flow/picture.tcl), \
+	  PICTURE_DEF=$(BUILD)/placed.def PICTURE=$(BUILD)/tcd_placed.png $(call run_picture,flow/picture.tcl), \
 	  $(BUILD)/tcd_placed.png)
+
+final_picture: fill
+	$(call stage,final_picture,flow/picture.tcl $(BUILD)/final.def,, \
+	  PICTURE_DEF=$(BUILD)/final.def PICTURE=$(BUILD)/tcd_final.png $(call run_picture,flow/picture.tcl), \
+	  $(BUILD)/tcd_final.png)
+
+# The project's own measurements on the placed layout, the tree and the final layout
+CHECK_PYTHON ?= python3
+CHECK_DEFS ?= $(BUILD)/placed.def $(wildcard $(BUILD)/final.def)
+SKEW_DEFS ?= $(BUILD)/cts.def $(wildcard $(BUILD)/final.def)
+
+# Floorplan and scan targets of the placed layout alone, for CI
+placed-checks: place
+	$(MAKE) checks CHECK_DEFS=$(BUILD)/placed.def SKEW_DEFS=
+
+checks:
+	@mkdir -p $(REPORT_DIR)
+	@status=0; \
+	start=$$(( $(UTILIZATION_START) - $(UTILIZATION_TOLERANCE) )); \
+	end=$$(( $(UTILIZATION_START) + $(UTILIZATION_TOLERANCE) )); \
+	for def in $(CHECK_DEFS); do \
+	  echo "== $$def"; \
+	  if [ $$def = $(BUILD)/final.def ]; then end=$(UTILIZATION_CEILING); fi; \
+	  $(CHECK_PYTHON) scripts/utilization.py $$def --min $$start --max $$end || status=1; \
+	  $(CHECK_PYTHON) scripts/scan_chains.py $$def --chains $(SCAN_CHAINS) --spread $(SCAN_SPREAD) || status=1; \
+	  $(CHECK_PYTHON) scripts/vt_shares.py $$def --max-slvt $(SLVT_CEILING) --min-rvt $(RVT_FLOOR) || status=1; \
+	  $(CHECK_PYTHON) scripts/floorplan_check.py $$def --halo $(MACRO_HALO) --aspect $(ASPECT_RATIO) \
+	    --aspect-tolerance $(CORE_ASPECT_TOLERANCE) --top-layer $(TOP_SIGNAL_LAYER) || status=1; \
+	done; \
+	for def in $(SKEW_DEFS); do \
+	  echo "== $$def"; \
+	  log=$(REPORT_DIR)/clock_skew_$$(basename $$def .def).log; \
+	  CHECK_DEF=$$def $(call run_measure,scripts/clock_skew.tcl) > $$log 2>&1 || status=1; \
+	  grep -E 'registers|SRAM clock pins|clock skew' $$log; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "checks PASS"; else echo "checks FAIL"; fi; \
+	exit $$status
 
 # Constraints and taps of the placed layout against the specification's limits
 early: place
@@ -78,3 +146,21 @@ early: place
 
 clean:
 	rm -rf $(BUILD)
+
+# Checks of the README's test command
+.PHONY: ci model-check tool-check
+ci:
+	scripts/ci.sh
+
+MODEL_DIR := $(BUILD)/model_check
+model-check:
+	@mkdir -p $(MODEL_DIR)
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module tcd_model_check \
+	  -Mdir $(abspath $(MODEL_DIR)) tb/tcd_model_pkg.sv tb/tcd_model_check.sv > $(MODEL_DIR)/build.log
+	$(MODEL_DIR)/Vtcd_model_check | tee $(MODEL_DIR)/run.log | tail -n 3
+	@grep -q '^MODEL PASS' $(MODEL_DIR)/run.log
+
+tool-check:
+	@for tool in $(SYNTHESIS) $(LAYOUT) $(VIEWER); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done

@@ -12,12 +12,19 @@ SLOW_LIB_FILES := $(foreach vt,$(VT_TAGS), \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+# Fast corner for the clock tree and routing stages
+FAST_LIB_FILES := $(foreach vt,$(VT_TAGS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
 MACRO_NAMES := fakeram_256x128 fakeram_256x64
 MACRO_LIB_FILES := $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
-export SLOW_LIB_FILES MACRO_LIB_FILES MACRO_NAMES
+export SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES MACRO_NAMES
 
 # Threads of every tool run
-export THREADS := 4
+export THREADS := 8
 
 # Synthesis
 # DFFHQx4 and DFFLQx4 have no scan twin, and scan cells and wider clock gates are left to the flow.
@@ -47,8 +54,47 @@ export GROUND_NET := VSS
 
 # Placement
 export PLACE_DENSITY := 0.70
+# Channels between macros up to this width, in um, are kept free of logic in global placement.
+export MACRO_CHANNEL_BLOCKAGE := 15
 export PORT_BUFFER_CELL := BUFx2_ASAP7_75t_R
 # Hold buffers are slow, so setup repair during placement may not pick them.
 export PLACE_DONT_USE_CELLS := HB*
+# Lockup latch where a scan chain passes from clk to ring_clk
+export LOCKUP_CELL := DLLx1_ASAP7_75t_R
 # Repair may size scan flip-flops, but never brings back a flop without a scan twin.
 export LAYOUT_DONT_USE_CELLS := DFFHQx4_* DFFLQx4_* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+# Clock tree
+export TIMING_CORNERS := slow fast
+# Instances of the clock-gate wrapper, one at the root of each datapath unit
+export ROOT_GATE_PATTERN := *_gate.u_gate
+export CLOCK_WIRE_LAYER := M5
+export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_L
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW := 30
+export CTS_SINK_CLUSTER_SIZE := 24
+export CTS_SINK_CLUSTER_DIAMETER := 30
+# Repair keeps this much slack in hand at both corners, in ps.
+export SETUP_MARGIN := 5
+export HOLD_MARGIN := 10
+
+# Global and detailed routing
+export ROUTE_LAYER_ADJUSTMENT := 0.10
+export ROUTE_TIME_LIMIT := 3600
+
+# Fill
+# Each threshold voltage needs fillers of its own implant, to close the rows beside cells of that flavour.
+export FILL_CELLS := $(foreach suffix,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(suffix)))
+
+# Checks of the layout against the plan
+export UTILIZATION_START := 62
+export UTILIZATION_TOLERANCE := 2
+# Ceiling for the routed layout, whose tree, hold and repair buffers come on top of the starting share
+export UTILIZATION_CEILING := 75
+export SCAN_CHAINS := 16
+export SCAN_SPREAD := 5
+export SKEW_LIMIT_PCT := 10
+export SLVT_CEILING := 35
+export RVT_FLOOR := 30
+export CORE_ASPECT_TOLERANCE := 2
+export TOP_SIGNAL_LAYER := M7

@@ -1,4 +1,4 @@
-# Picture of the placed layout
+# Picture of a layout
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -8,7 +8,7 @@ foreach vt {R L SL} {
 foreach macro $::env(MACRO_NAMES) {
   read_lef $platform/lef/$macro.lef
 }
-read_def $::env(RESULT_DIR)/placed.def
+read_def $::env(PICTURE_DEF)
 
 # The view is drawn in a window of its own, so its commands go to gui::show as one script.
 set picture [file normalize $::env(PICTURE)]

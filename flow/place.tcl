@@ -7,7 +7,32 @@ source flow/rc.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use [concat $::env(LAYOUT_DONT_USE_CELLS) $::env(PLACE_DONT_USE_CELLS)]
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# Soft blockages over the channels between macros
+# Global placement keeps logic out of them, so that the SRAM pins facing a channel have room to route out.
+# Repair and legalization may still put buffers there, the hold buffers on SRAM inputs among them.
+set block [ord::get_db_block]
+set widest [expr {round($::env(MACRO_CHANNEL_BLOCKAGE) * [$block getDbUnitsPerMicron])}]
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+foreach first $macros {
+  foreach second $macros {
+    set gap [expr {[$second xMin] - [$first xMax]}]
+    set low [expr {max([$first yMin], [$second yMin])}]
+    set high [expr {min([$first yMax], [$second yMax])}]
+    if {$gap > 0 && $gap <= $widest && $high > $low} {
+      [odb::dbBlockage_create $block [$first xMax] $low [$second xMin] $high] setSoft
+    }
+    set gap [expr {[$second yMin] - [$first yMax]}]
+    set low [expr {max([$first xMin], [$second xMin])}]
+    set high [expr {min([$first xMax], [$second xMax])}]
+    if {$gap > 0 && $gap <= $widest && $high > $low} {
+      [odb::dbBlockage_create $block $low [$first yMax] $high [$second yMin]] setSoft
+    }
+  }
+}
+
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+source flow/stitch.tcl
 
 # Port buffers and electrical repair
 estimate_parasitics -placement

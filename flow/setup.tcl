@@ -1,4 +1,4 @@
-# ASAP7 views at the slow corner
+# ASAP7 views at the slow corner, or at the slow and fast corners
 
 set platform $::env(PLATFORM_DIR)
 
@@ -10,8 +10,19 @@ foreach macro $::env(MACRO_NAMES) {
   read_lef $platform/lef/$macro.lef
 }
 
-foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)] {
-  read_liberty $lib
+# Stages from the clock tree on time the fast corner too. The macros have one view, read into both.
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+  define_corners slow fast
+  foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty $lib
+  }
 }
 
 set_thread_count $::env(THREADS)

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/tcd/synth/synth.v"
-def = "build/tcd/placed.def"
+def = "build/tcd/final.def"
+gds = "build/tcd/tcd.gds"
 
 [[mode]]
 name = "func"
@@ -42,3 +43,8 @@ reason = "the request and acknowledge levels of the register handshake, and the 
 scheme = "qualified"
 from = ["u_ring_node.access_write", "u_ring_node.access_addr", "u_ring_node.access_wdata", "u_regs.reg_status", "u_regs.reg_rdata"]
 reason = "the access and its result are held until the request or acknowledge level that takes them has passed its synchronizer"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch where the scan chain passes from clk to ring_clk flops; it is transparent while clk is low and holds the last clk bit for the ring_clk edge"

@@ -1,0 +1,192 @@
+# Scan chains of tcd, stitched by location after global placement
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set chain_count [llength [get_ports scan_in*]]
+if {$chain_count == 0 || $chain_count != [llength [get_ports scan_out*]]} {
+  error "scan ports: [llength [get_ports scan_in*]] inputs, [llength [get_ports scan_out*]] outputs"
+}
+
+# Scan flip-flops by clock, with their centres in microns
+proc scan_flops {clock} {
+  set found {}
+  foreach cell [all_registers -clock $clock -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      lappend found [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+  }
+  return $found
+}
+set core_flops [scan_flops clk]
+set ring_flops [scan_flops ring_clk]
+set total [expr {[llength $core_flops] + [llength $ring_flops]}]
+
+# A register whose data comes from the other clock, such as a synchronizer's first stage, must not end a chain.
+proc takes_other_clock {inst other} {
+  foreach start [get_fanin -to [get_pins [$inst getName]/D] -startpoints_only] {
+    if {[catch {sta::sta_to_db_inst [get_cells -of_objects $start]} driver] || $driver eq "NULL"} {
+      continue
+    }
+    if {[dict exists $other [$driver getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc names_of {flops} {
+  set names {}
+  foreach flop $flops {
+    dict set names [[lindex $flop 0] getName] 1
+  }
+  return $names
+}
+set core_names [names_of $core_flops]
+set ring_names [names_of $ring_flops]
+
+# Flops per chain, differing by one at most
+set sizes {}
+for {set i 0} {$i < $chain_count} {incr i} {
+  lappend sizes [expr {($i + 1) * $total / $chain_count - $i * $total / $chain_count}]
+}
+
+# The core flops are cut into vertical strips of equal count, west to east, so chain i lies left of chain i + 1.
+# The ring flops end the chain whose strip holds their centre, behind a lockup latch.
+set core_by_x [lsort -real -index 1 $core_flops]
+set ring_x [expr {[tcl::mathop::+ {*}[lmap flop $ring_flops {lindex $flop 1}]] / [llength $ring_flops]}]
+set ring_chain [expr {$chain_count - 1}]
+set start 0
+for {set i 0} {$i < $chain_count} {incr i} {
+  set end [expr {$start + [lindex $sizes $i] - 1}]
+  if {[lindex $core_by_x $end 1] >= $ring_x} {
+    set ring_chain $i
+    break
+  }
+  set start [expr {$end + 1}]
+}
+lset sizes $ring_chain [expr {[lindex $sizes $ring_chain] - [llength $ring_flops]}]
+
+# Each strip runs north in its west half and back south in its east half, so both ends of a chain lie near the scan pins.
+set chains {}
+set start 0
+foreach size $sizes {
+  set strip [lsort -real -index 1 [lrange $core_by_x $start [expr {$start + $size - 1}]]]
+  set half [expr {$size / 2}]
+  set north [lsort -real -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+  set south [lsort -real -decreasing -index 2 [lrange $strip $half end]]
+  lappend chains [lmap flop [concat $north $south] {lindex $flop 0}]
+  set start [expr {$start + $size}]
+}
+
+# Ring flops in nearest-neighbour order from the end of their chain's core part
+set last [lindex $chains $ring_chain end]
+set box [$last getBBox]
+set x [$box xMin]
+set y [$box yMin]
+set left $ring_flops
+set ring_order {}
+while {[llength $left] > 0} {
+  set best 0
+  set best_distance Inf
+  for {set k 0} {$k < [llength $left]} {incr k} {
+    set distance [expr {abs([lindex $left $k 1] - $x) + abs([lindex $left $k 2] - $y)}]
+    if {$distance < $best_distance} {
+      set best $k
+      set best_distance $distance
+    }
+  }
+  lassign [lindex $left $best] inst x y
+  lappend ring_order $inst
+  set left [lreplace $left $best $best]
+}
+
+# Chain ends that take data from the other clock move back until a plain register ends the chain
+proc clear_end {order other} {
+  set count [llength $order]
+  for {set k [expr {$count - 1}]} {$k > 0 && [takes_other_clock [lindex $order $k] $other]} {incr k -1} {}
+  if {$k == $count - 1} {
+    return $order
+  }
+  set moved [lindex $order $k]
+  return [concat [lreplace $order $k $k] [list $moved]]
+}
+for {set i 0} {$i < $chain_count} {incr i} {
+  if {$i != $ring_chain} {
+    lset chains $i [clear_end [lindex $chains $i] $ring_names]
+  }
+}
+set ring_order [clear_end $ring_order $core_names]
+
+# An unloaded driver left behind by a rewired port goes, with the tie cells behind it.
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      return
+    }
+  }
+  odb::dbNet_destroy $net
+  if {$driver eq ""} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $driver
+  foreach input $inputs {
+    remove_unloaded $input
+  }
+}
+
+# Stitching
+# SDFH has only QN, so every stage inverts the shifted data, and a chain passes its input inverted an odd or even number of times.
+set lockup_master [[ord::get_db] findMaster $::env(LOCKUP_CELL)]
+set report [open $::env(REPORT_DIR)/scan_chains.rpt w]
+puts $report [format "%-6s %6s %6s %6s  %-10s %s" chain flops clk ring lockup "last flop"]
+for {set i 0} {$i < $chain_count} {incr i} {
+  set previous [[$block findBTerm "scan_in\[$i\]"] getNet]
+  set order [lindex $chains $i]
+  set lockup ""
+  if {$i == $ring_chain} {
+    lappend order lockup {*}$ring_order
+  }
+  foreach inst $order {
+    if {$inst eq "lockup"} {
+      # The latch is open while the core clock is low, so ring flops take the last core bit half a shift cycle late.
+      set launch [lindex $order [expr {[lsearch -exact $order lockup] - 1}]]
+      set lockup [odb::dbInst_create $block $lockup_master scan_lockup_$i]
+      [$lockup findITerm D] connect $previous
+      [$lockup findITerm CLK] connect [[$launch findITerm CLK] getNet]
+      set previous [odb::dbNet_create $block scan_lockup_${i}_q]
+      [$lockup findITerm Q] connect $previous
+      $lockup setLocation {*}[$launch getLocation]
+      $lockup setPlacementStatus PLACED
+      continue
+    }
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  set port [$block findBTerm "scan_out\[$i\]"]
+  set old [$port getNet]
+  $port disconnect
+  $port connect $previous
+  if {$old ne "NULL"} {
+    remove_unloaded $old
+  }
+  set rings [expr {$i == $ring_chain ? [llength $ring_order] : 0}]
+  set flops [expr {[llength [lindex $chains $i]] + $rings}]
+  puts $report [format "%-6d %6d %6d %6d  %-10s %s" $i $flops [expr {$flops - $rings}] $rings \
+    [expr {$lockup eq "" ? "-" : [$lockup getName]}] [[lindex $order end] getName]]
+}
+close $report

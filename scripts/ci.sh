@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# Steps of the README's test command; each one is counted, and any failure fails the run.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  local start=$(date +%s)
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   passed in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAILED in $(( $(date +%s) - start )) s, last lines of $out/$name.log:"
+    tail -n 25 "$out/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+step model_check make model-check
+step function signoff run signoff/tcd.toml --only lock,design,bench,coverage,mutants --out "$out/function"
+step flow make all
+step early make early EARLY_OUT="$out/early"
+step floorplan make placed-checks
+step layout signoff run signoff/tcd.toml --only placement,macros,grid,routing,slack --out "$out/layout"
+step equiv make equiv
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -10,3 +10,7 @@ TOOL_VERSIONS := $(shell $(SYNTHESIS) --version 2>&1 | head -1; $(LAYOUT) -versi
 run_synthesis = $(SYNTHESIS) tools/synth.tcl
 run_layout = $(LAYOUT) -exit -no_splash $(1)
 run_picture = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit $(1)
+run_measure = $(VIEWER) -no_splash -exit $(1)
+
+# Router commands of the layout tool's own, kept out of the flow scripts
+export ROUTE_HOOK := tools/hooks/route.tcl

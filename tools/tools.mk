@@ -14,3 +14,5 @@ run_measure = $(VIEWER) -no_splash -exit $(1)
 
 # Router commands of the layout tool's own, kept out of the flow scripts
 export ROUTE_HOOK := tools/hooks/route.tcl
+
+include tools/equiv.mk

@@ -62,7 +62,7 @@ pdn: scan
 
 place: pdn
 	$(call stage,place,flow/setup.tcl flow/rc.tcl flow/place.tcl flow/stitch.tcl $(FUNC_SDC) $(BUILD)/4_pdn.odb, \
-	  $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(MACRO_CHANNEL_BLOCKAGE) $(PORT_BUFFER_CELL) $(LAYOUT_DONT_USE_CELLS) $(PLACE_DONT_USE_CELLS) $(LOCKUP_CELL), \
+	  $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(MACRO_CHANNEL_BLOCKAGE) $(PORT_BUFFER_CELL) $(LAYOUT_DONT_USE_CELLS) $(PLACE_DONT_USE_CELLS) $(LOCKUP_CELL) $(SCAN_RING_CHAIN), \
 	  $(call run_layout,flow/place.tcl), \
 	  $(BUILD)/5_place.odb $(BUILD)/placed.def $(REPORT_DIR)/scan_chains.rpt)
 
@@ -144,6 +144,13 @@ early: place
 	  signoff run signoff/tcd.toml --early $(BUILD)/placed.def --out $(EARLY_OUT), \
 	  $(EARLY_OUT)/report.json)
 
+# Equivalence of the routed netlist, scan chains included, with the RTL
+EQUIV_NETLIST ?= $(BUILD)/final.v
+EQUIV_DIR ?= $(BUILD)/equiv
+.PHONY: equiv
+equiv:
+	@$(call run_equivalence,$(EQUIV_NETLIST),$(BUILD)/synth/stages,$(EQUIV_DIR))
+
 clean:
 	rm -rf $(BUILD)
 
@@ -161,6 +168,33 @@ model-check:
 	@grep -q '^MODEL PASS' $(MODEL_DIR)/run.log
 
 tool-check:
-	@for tool in $(SYNTHESIS) $(LAYOUT) $(VIEWER); do \
+	@for tool in $(SYNTHESIS) $(LAYOUT) $(VIEWER) $(EQUIVALENCE); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# Scan shift of the routed netlist, and reset of the RTL from an unknown state
+.PHONY: scan-sim xprop-sim
+CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_NETLIST ?= $(BUILD)/final.v
+SCAN_REPORT ?= $(REPORT_DIR)/scan_chains.rpt
+SCAN_SIM_DIR ?= $(BUILD)/scan_sim
+XPROP_SIM_DIR ?= $(BUILD)/xprop_sim
+
+scan-sim:
+	@mkdir -p $(SCAN_SIM_DIR)
+	@test -s $(SCAN_NETLIST) || { echo "missing $(SCAN_NETLIST)"; echo "SCAN FAIL"; exit 1; }
+	@test -s $(SCAN_REPORT) || { echo "missing $(SCAN_REPORT)"; echo "SCAN FAIL"; exit 1; }
+	@scripts/sim_cells.sh $(CELL_MODEL_DIR) $(SCAN_SIM_DIR)/cells > $(SCAN_SIM_DIR)/files.f
+	@{ ls tb/models/fakeram_*.sv; echo $(SCAN_NETLIST); echo tb/tcd_scan_tb.sv; } >> $(SCAN_SIM_DIR)/files.f
+	@$(call run_gate_simulation,$(SCAN_SIM_DIR)/files.f,tcd_scan_tb,+chains=$(SCAN_REPORT)) \
+	  > $(SCAN_SIM_DIR)/run.log 2>&1; echo "exit $$?" >> $(SCAN_SIM_DIR)/run.log
+	@grep -E '^(chain|SCAN)' $(SCAN_SIM_DIR)/run.log || tail -n 20 $(SCAN_SIM_DIR)/run.log
+	@grep -q '^exit 0$$' $(SCAN_SIM_DIR)/run.log && grep -q '^SCAN PASS' $(SCAN_SIM_DIR)/run.log
+
+xprop-sim:
+	@mkdir -p $(XPROP_SIM_DIR)
+	@{ for file in $(RTL_FILES) tb/models/*.sv tb/tcd_xprop_tb.sv; do echo $$file; done; } > $(XPROP_SIM_DIR)/files.f
+	@$(call run_simulation,$(XPROP_SIM_DIR)/files.f,tcd_xprop_tb,) \
+	  > $(XPROP_SIM_DIR)/run.log 2>&1; echo "exit $$?" >> $(XPROP_SIM_DIR)/run.log
+	@grep -E '^(control|checked|XPROP)' $(XPROP_SIM_DIR)/run.log || tail -n 20 $(XPROP_SIM_DIR)/run.log
+	@grep -q '^exit 0$$' $(XPROP_SIM_DIR)/run.log && grep -q '^XPROP PASS' $(XPROP_SIM_DIR)/run.log

@@ -68,14 +68,19 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # Core reset
 # rst_n is asserted without regard to clk and released through the reset synchronizer, so its path is only bounded to one core period and has no hold check.
 set_max_delay 666.67 -ignore_clock_latency -from [get_ports rst_n]
+# The release is synchronized, so the raw input has no hold or removal check.
 set_false_path -hold -from [get_ports rst_n]
 
 # Scan ports
 # The chains shift only in the shift mode, so here the ports keep half a core period outside, as the shift mode gives them of its own period.
 set_input_delay {*}$core -max 333 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 333 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_output_delay {*}$core -max 333 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+# Chain 7 ends on the ring flops (the flow's SCAN_RING_CHAIN), so its output counts from ring_clk.
+set_output_delay {*}$ring -max 2500 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
 
 # Scan outputs
 # The chains are observed only while shifting, which the shift mode times, so functional paths to scan_out are not timed.
@@ -84,6 +89,9 @@ set_false_path -to [get_ports {scan_out[*]}]
 # Crossings between clk and ring_clk
 # The ring handshake holds address, data and read data stable until the other side's two-flop synchronizer has passed the request or acknowledge, so every path between the asynchronous clocks is bounded to one core period and has no hold check.
 set_max_delay 666.67 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Paths from ring_clk to clk are bounded alike.
 set_max_delay 666.67 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# The held data changes only while the request is low, so no hold check from clk to ring_clk.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# Nor from ring_clk to clk, for the same reason.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -61,6 +61,8 @@ export PORT_BUFFER_CELL := BUFx2_ASAP7_75t_R
 export PLACE_DONT_USE_CELLS := HB*
 # Lockup latch where a scan chain passes from clk to ring_clk
 export LOCKUP_CELL := DLLx1_ASAP7_75t_R
+# Chain that the ring flops end; both SDC files time scan_out[7] against ring_clk.
+export SCAN_RING_CHAIN := 7
 # Repair may size scan flip-flops, but never brings back a flop without a scan twin.
 export LAYOUT_DONT_USE_CELLS := DFFHQx4_* DFFLQx4_* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
@@ -79,7 +81,9 @@ export SETUP_MARGIN := 5
 export HOLD_MARGIN := 10
 
 # Global and detailed routing
-export ROUTE_LAYER_ADJUSTMENT := 0.10
+# At 0.10 one gcell beside the line buffer's read mux ran one track over the reduced capacity while the
+# layer still had free tracks, and the detailed router needs little reserve on this block.
+export ROUTE_LAYER_ADJUSTMENT := 0.05
 export ROUTE_TIME_LIMIT := 3600
 
 # Fill

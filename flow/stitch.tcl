@@ -52,19 +52,10 @@ for {set i 0} {$i < $chain_count} {incr i} {
 }
 
 # The core flops are cut into vertical strips of equal count, west to east, so chain i lies left of chain i + 1.
-# The ring flops end the chain whose strip holds their centre, behind a lockup latch.
+# The ring flops end one chain behind a lockup latch. The constraints time that chain's scan output against
+# ring_clk, so its number is a setting and not found from the ring flops' place.
 set core_by_x [lsort -real -index 1 $core_flops]
-set ring_x [expr {[tcl::mathop::+ {*}[lmap flop $ring_flops {lindex $flop 1}]] / [llength $ring_flops]}]
-set ring_chain [expr {$chain_count - 1}]
-set start 0
-for {set i 0} {$i < $chain_count} {incr i} {
-  set end [expr {$start + [lindex $sizes $i] - 1}]
-  if {[lindex $core_by_x $end 1] >= $ring_x} {
-    set ring_chain $i
-    break
-  }
-  set start [expr {$end + 1}]
-}
+set ring_chain $::env(SCAN_RING_CHAIN)
 lset sizes $ring_chain [expr {[lindex $sizes $ring_chain] - [llength $ring_flops]}]
 
 # Each strip runs north in its west half and back south in its east half, so both ends of a chain lie near the scan pins.

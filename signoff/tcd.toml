@@ -14,6 +14,13 @@ sdc = ["constraints/tcd_func.sdc"]
 name = "shift"
 sdc = ["constraints/tcd_shift.sdc"]
 
+# Scan ports in the functional mode: half a period of the clock of the chain's end, as while shifting
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
@@ -48,3 +55,9 @@ reason = "the access and its result are held until the request or acknowledge le
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "the lockup latch where the scan chain passes from clk to ring_clk flops; it is transparent while clk is low and holds the last clk bit for the ring_clk edge"
+
+[[allow]]
+what = "constant_output"
+names = ["det_tdata[42]", "det_tdata[43]", "det_tdata[44]", "det_tdata[45]", "det_tdata[46]", "det_tdata[47]", "det_tdata[48]", "det_tdata[49]", "det_tdata[50]", "det_tdata[51]", "det_tdata[52]", "det_tdata[53]", "det_tdata[54]", "det_tdata[55]", "det_tdata[56]", "det_tdata[57]", "det_tdata[58]", "det_tdata[59]", "det_tdata[60]", "det_tdata[61]", "det_tdata[62]", "det_tdata[63]"]
+reason = "bits 63 to 42 of the detection word are reserved and always zero"
+

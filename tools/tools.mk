@@ -16,3 +16,4 @@ run_measure = $(VIEWER) -no_splash -exit $(1)
 export ROUTE_HOOK := tools/hooks/route.tcl
 
 include tools/equiv.mk
+include tools/sims.mk

@@ -198,3 +198,10 @@ xprop-sim:
 	  > $(XPROP_SIM_DIR)/run.log 2>&1; echo "exit $$?" >> $(XPROP_SIM_DIR)/run.log
 	@grep -E '^(control|checked|XPROP)' $(XPROP_SIM_DIR)/run.log || tail -n 20 $(XPROP_SIM_DIR)/run.log
 	@grep -q '^exit 0$$' $(XPROP_SIM_DIR)/run.log && grep -q '^XPROP PASS' $(XPROP_SIM_DIR)/run.log
+
+# Every level from RTL to GDS, the project's own checks and the whole sign-off run
+SIGNOFF_OUT ?= build/signoff/tcd
+.PHONY: signoff
+signoff: all
+	$(MAKE) checks early equiv scan-sim xprop-sim
+	signoff run signoff/tcd.toml --out $(SIGNOFF_OUT)

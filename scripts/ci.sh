@@ -30,6 +30,8 @@ step function signoff run signoff/tcd.toml --only lock,design,bench,coverage,mut
 step flow make all
 step early make early EARLY_OUT="$out/early"
 step floorplan make placed-checks
+step scan_sim make scan-sim
+step xprop_sim make xprop-sim
 step layout signoff run signoff/tcd.toml --only placement,macros,grid,routing,slack --out "$out/layout"
 step equiv make equiv
 

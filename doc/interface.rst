@@ -6,8 +6,8 @@ The block ``tcd`` is seen through three AXI4-Stream ports on ``clk``, a
 register ring on ``ring_clk`` and the scan ports. Features and templates
 stream in, detections stream out, and the ring sets the frame height, the
 template count, the enable and the bias, shift and threshold of each
-template. Everything here is stated for the parameter ``ROWS`` = R, which is
-2 to 9 and 8 by default. A template set holds T templates, 1 <= T <= 16R,
+template. Everything here is stated for the parameter ``ROWS`` = R, which
+accepts 2 to 9 and is 9 in this block. A template set holds T templates, 1 <= T <= 16R,
 in G = ceil(T/R) groups.
 
 
@@ -380,9 +380,11 @@ data word is the read data, or 0 for a write.
      - No such register
 
 The data word of a response with a status other than 0 carries no
-information. While the core is in reset, as seen through the synchronizer
-into ``ring_clk``, the node answers at once with status 1 and leaves the core
-alone.
+information. A normal access is answered about 9 to 10 ``ring_clk`` cycles
+after the request header arrives at the addressed node. While the core is in
+reset, as seen through the synchronizer into ``ring_clk``, the node leaves
+the core alone and answers with status 1 within 6 ``ring_clk`` cycles after
+the data word of the request.
 
 Only one request may be in flight on the ring. The master sends the next
 request only after the response to the previous one has come back. A packet
@@ -392,8 +394,8 @@ that reaches a node while it is busy with its own access is discarded. After
 For example, a write of 68 to HEIGHT in the second instance from the master
 is the header 0x4400_0002 (write, hop 1, address 0x002) followed by
 0x0000_0044. The response is 0xC000_0002 followed by 0. A read of ID in the
-first instance at R = 8 is 0x0000_0000 followed by 0, and its response is
-0x8000_0000 followed by 0x5443_4408.
+first instance is 0x0000_0000 followed by 0, and its response is
+0x8000_0000 followed by 0x5443_4409, since R = 9.
 
 
 Registers
@@ -415,7 +417,7 @@ word. Bits outside a field read as 0 and are ignored on a write.
      - ID
      - RO
      - 0x5443_4400 + R
-     - Identity, with R in the low byte
+     - Identity, with R in the low byte, 0x5443_4409 at R = 9
    * - 0x001
      - CONTROL
      - RW, shadow
@@ -475,7 +477,7 @@ word. Bits outside a field read as 0 and are ignored on a write.
 A write of HEIGHT or COUNT outside its legal range is refused with status 2
 and changes nothing. A read of CONTROL, HEIGHT or COUNT returns the shadow
 value, and ACTIVE shows the set in use. After reset ACTIVE reads
-16R x 256 + 136, which is 0x0000_8088 at R = 8. A write of any value clears
+16R x 256 + 136, which is 0x0000_9088 at R = 9. A write of any value clears
 a counter. A write to COMMIT with bit 0 clear, and a write to ID, STATUS or
 ACTIVE, changes nothing and gets status 0. Every other address, including
 the parameter table beyond t = 16R - 1, gets status 3.
@@ -655,7 +657,8 @@ resource, with their outcome or a statement that the order is free.
      - The order is free. The write is either refused with status 2, or
        done with status 0 and used by the new frame.
    * - A ring request while the core is in reset
-     - Status 1 at once, no core access.
+     - Status 1 within 6 ``ring_clk`` cycles after the data word, no core
+       access.
    * - ``rst_n`` asserted while a ring access is waiting for the core
      - The order is free. If the core answered first, the response has its
        status. Otherwise the node answers status 1. Either way the core

@@ -5,12 +5,14 @@ Specification
 The detector slides up to 16R signed templates over a stream of gradient
 feature cells, at every cell position of two pyramid scales, and reports the
 best non-overlapping matches of each cell row. It is one flat ASAP7 block,
-``tcd``, with sixteen SRAM macros and about 82,000 standard cells. The core
+``tcd``, with sixteen SRAM macros and about 80,000 standard cells. The core
 clock ``clk`` runs at 1.5 GHz at the slow corner (SS, 0.63 V, 100 C), and a
 register ring on its own 200 MHz clock ``ring_clk`` configures it. R is the
 number of template rows in the correlation array and the top-level parameter
-``ROWS``. It is planned at 8 (128 templates) and may be set from 2 to 9 once
-the first synthesis has been counted.
+``ROWS``, which accepts 2 to 9. R was planned at 8 (128 templates), but the
+first synthesis at R = 8 counted 72,405 cells (run R01), well short of the
+planned 82,000. R = 9 (144 templates) comes nearest that count and is the
+value chosen for the block. At R = 9 synthesis counts 80,027 cells (run R04).
 
 The SoC carries four instances, one for each surround camera. Ports, stream
 formats, registers and the bit-exact computation are given in the Interface
@@ -43,12 +45,11 @@ For each output row y of a scale, the sequencer runs this loop nest::
 
 Groups form the outer loop, so a template bank stays in use for B passes,
 which is 17,280 cycles at full scale and 8,640 at half scale. A group of R
-templates is 72R beats of 64 bits, so the DMA refills the other bank with
-3.3% of the template port's bandwidth at full scale and 6.7% at half scale
-for R = 8 (7.5% at R = 9). The whole template set is streamed once for each
-output row.
+templates is 72R beats of 64 bits, so at R = 9 the DMA refills the other bank
+with 3.75% of the template port's bandwidth at full scale and 7.5% at half
+scale. The whole template set is streamed once for each output row.
 
-As an example, at R = 8 and T = 128 a full-scale output row takes 16 groups
+At R = 9 and T = 144, for example, a full-scale output row takes 16 groups
 of 30 passes, which is 276,480 cycles or 184 us at 1.5 GHz.
 
 
@@ -315,9 +316,9 @@ the other side is reset.
 A core reset alone clears the datapath, the streams, the registers and the
 parameter table, and holds ``feat_tready``, ``tmpl_tready`` and
 ``det_tvalid`` low. Meanwhile the ring node answers every request for this
-instance at once with the status for a core in reset. A ring reset alone
-clears the ring node and the ring side of the handshake and leaves the
-configuration as it was. When both are asserted together, each clears its
+instance with the status for a core in reset, within 6 ``ring_clk`` cycles
+after the request's data word. A ring reset alone clears the ring node and
+the ring side of the handshake and leaves the configuration as it was. When both are asserted together, each clears its
 own domain, and they may be released in either order. The observable effects
 are listed in the Interface document, section Resets.
 
@@ -405,28 +406,38 @@ area A\ :sub:`cells` the core area is (A\ :sub:`cells` + 16,850 um\ :sup:`2`)
 
 The macros cover 16,850 um\ :sup:`2`, eight of 16.72 x 84 um and eight of
 16.72 x 42 um. With the plan's estimate of 11,500 um\ :sup:`2` of cells, the
-core area is 45,726 um\ :sup:`2` and the core about 262 x 175 um. The first
-synthesis replaces this estimate, and the outline is then fixed at RTL
-freeze.
+core area is 45,726 um\ :sup:`2` and the core about 262 x 175 um.
+Synthesis at R = 9 replaced this estimate, and the outline below is the one
+fixed for the block (run R04). Its utilization is 61.87% by the definition
+above.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Plan's estimate
-     - First synthesis
-   * - Cell area
+     - Synthesis at R = 9 (run R04)
+   * - Cell area, scan flip-flops included
      - 11,500 um\ :sup:`2`
-     - *to be entered from the first synthesis*
-   * - Core area at 62%
+     - 13,524.5 um\ :sup:`2`
+   * - Macro area
+     - 16,850 um\ :sup:`2`
+     - 16,853.8 um\ :sup:`2`
+   * - Core area
      - 45,726 um\ :sup:`2`
-     - *to be entered from the first synthesis*
+     - 49,097.0 um\ :sup:`2`
    * - Core width x height
      - 262 x 175 um
-     - *to be entered from the first synthesis*
+     - 271.404 x 180.900 um
+   * - Die width x height
+     - Not estimated
+     - 275.724 x 185.220 um
+   * - Utilization
+     - 62%
+     - 61.87%
    * - Line-buffer arrangement
      - One row of eight
-     - *to be entered from the first synthesis*
+     - Two rows of four
 
 Macro placement
 ---------------
@@ -435,9 +446,10 @@ The floorplan follows the data flow from west to east.
 
 * The line buffer stands along the west edge as two rows of four 84 um tall
   macros. The stack is 168 um tall and needs a core of at least about 176 um.
-  If the outline is shorter, the eight macros go in one row along the
-  south-west instead. At the plan's estimate the core is 175 um tall, so the
-  single row applies there, and the first synthesis decides.
+  If the outline were shorter, the eight macros would go in one row along
+  the south-west instead, as at the plan's estimate of a 175 um core. The
+  fixed core is 180.900 um tall, so the line buffer stands in two rows of
+  four.
 * The template buffer stands along the north edge in pairs whose pin edges
   face a shared channel, above the array's template columns.
 * The array is in the middle. Template rows run north to south, so each row's
@@ -448,8 +460,7 @@ The floorplan follows the data flow from west to east.
   east side, followed by sort, suppress and the detection port at the east
   edge.
 * The ring node and register bridge are at the south edge beside the ring
-  pins, and the clock root is near the middle of the south edge, east of the
-  line buffer when that stands in one row.
+  pins, and the clock root is near the middle of the south edge.
 
 The macros are never turned. Their M4 supply stripes must stay horizontal so
 that M5 straps can cross them, so only the orientations R0, MX, MY and R180
@@ -574,9 +585,38 @@ delay, the Vt shares, and the idle-to-load power ratio from the idle and
 sustained runs.
 
 Sign-off is the sign-off command at the single level ``tcd``. It runs the
-testbench on the RTL and the netlists, coverage and mutants, equivalence,
-clock-domain crossings, setup and hold in both modes at the slow and fast
-corners with extracted parasitics and 5% OCV, port budgets, electrical
-rules, placement, routing, the power grid and static drop, DRC and LVS. Its
-limits are those of this specification, including the throughput goal
-above. The Design review page marks each covering run as it passes.
+testbench on the RTL, gate simulation of the netlists with the same runs,
+coverage and mutants, equivalence, clock-domain crossings, setup and hold in
+both modes at the slow and fast corners with extracted parasitics and 5% OCV,
+port budgets, electrical rules, placement, routing, the power grid and static
+drop, DRC and LVS. Its limits are those of this specification, including the
+throughput goal above. The Design review document gives the run that covers
+each finding and its status.
+
+The sign-off checks of the RTL passed in run R03.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Result
+     - Limit
+   * - Testbench, twelve runs
+     - All pass, ``group_cycles`` 576
+     - All pass, ``group_cycles`` at most 612
+   * - Coverage, lines and branches
+     - 90% of each
+     - 90% of each
+   * - Mutants drawn over all modules
+     - 29 of 30 caught
+     - 26 of 30
+   * - Mutants in control logic
+     - 19 of 20 caught
+     - 14 of 20
+
+The two surviving mutants change no value that can reach an output. They
+are described in the Testbench document. The scan shift simulation, the four-state
+simulation after reset and the idle-to-load power ratio are not yet among the
+project's scripts and have not been run. The scan chains are traced and
+balanced in the layout instead.

@@ -16,5 +16,5 @@ gui::show [join [list \
   {gui::set_display_controls "Nets/Power" visible false} \
   {gui::set_display_controls "Nets/Ground" visible false} \
   {gui::set_display_controls "Heat Maps/Placement Density" visible true} \
-  [list save_image -width 900 $picture] \
+  [list save_image -width 600 $picture] \
   exit] "\n"] false

@@ -1,0 +1,21 @@
+Runs
+====
+
+Every run that decided something. Slack is at SS in the functional mode with 5% derates and the
+constraints' uncertainties, hold at FF; "placed" figures come from placement without timing
+repair. Cell area is of standard cells without taps and fill.
+
+=====  ========  ==============================  =================  ========  =========  ========  ========  =====  ===========
+run    commit    what                            stage reached      WNS ps    TNS ps     hold ps   overflow  DRC    area um2
+=====  ========  ==============================  =================  ========  =========  ========  ========  =====  ===========
+R01    b8847e7   first synthesis at R = 8        placement          -228.8    -7,114     -3.6      n/a       n/a    11,849
+R02    b8847e7   first placement at R = 9        placement          -211.0    -2,224     -7.5      n/a       n/a    12,860
+R03    22ee514   bench, coverage, mutants        RTL                n/a       n/a        n/a       n/a       n/a    n/a
+R04    27c2c1e   routed layout                   GDS                +12.8     0          +11.9     0         0      14,710
+R05    5a9a1e0   whole sign-off                  GDS                +11.0     0          +12.0     0         0      14,781
+R06    27c2c1e   sign-off rerun of R05's misses  GDS                +12.8     0          +11.9     0         0      14,710
+=====  ========  ==============================  =================  ========  =========  ========  ========  =====  ===========
+
+R01 ran on the RTL just before its first commit, and R02 on b8847e7 itself. The records:
+r01_first_synthesis.rst (R01, R02's count and outline), r02_placed_timing.rst (R02 and the RTL
+fixes), r03_function.rst (R03), r05_signoff.rst (R04 to R06).

@@ -172,8 +172,10 @@ also drives the test enable of every clock gate. In functional mode
 Hand-off views
 ==============
 
-``make handoff`` builds the views below into ``build/handoff/``. The target
-name and folder are to be confirmed by the flow.
+The flow builds the GDS (``build/tcd/tcd.gds``) and the routed netlist with
+the scan chains (``build/tcd/final.v``), and the constraints of both modes are
+in ``constraints/``. The abstract LEF, the Liberty views and the SPEF have no
+make target yet, so the hand-off is incomplete.
 
 .. list-table::
    :header-rows: 1

@@ -15,7 +15,7 @@ export FUNC_SDC := constraints/tcd_func.sdc
 export SHIFT_SDC := constraints/tcd_shift.sdc
 PYTHON_EXE ?= python3
 
-.PHONY: all synth floorplan scan pdn place cts grt route fill gds checks placed-checks picture final_picture early clean
+.PHONY: all synth floorplan scan pdn place cts grt route recover fill gds checks placed-checks picture final_picture early clean
 all: picture gds final_picture
 
 # Each stage runs again only when the content of its inputs, its settings or the tools change.
@@ -85,8 +85,15 @@ route: grt
 	  CORNERS="$(TIMING_CORNERS)" $(call run_layout,flow/drt.tcl), \
 	  $(BUILD)/8_route.odb)
 
-fill: route
-	$(call stage,fill,flow/setup.tcl flow/timing.tcl flow/fill.tcl $(BUILD)/8_route.odb, \
+recover: route
+	$(call stage,recover,flow/setup.tcl flow/rc.tcl flow/timing.tcl flow/recover.tcl $(FUNC_SDC) $(BUILD)/8_route.odb, \
+	  $(TIMING_CORNERS) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LAYOUT_DONT_USE_CELLS) \
+	  $(RECOVERY_LAST_PATTERN) $(RECOVERY_LAST_GUARD) $(RECOVERY_ROUNDS) $(RECOVERY_MIN_SWAPS), \
+	  CORNERS="$(TIMING_CORNERS)" $(call run_layout,flow/recover.tcl), \
+	  $(BUILD)/8_recover.odb $(REPORT_DIR)/recover.rpt)
+
+fill: recover
+	$(call stage,fill,flow/setup.tcl flow/timing.tcl flow/fill.tcl $(BUILD)/8_recover.odb, \
 	  $(FILL_CELLS) $(POWER_NET) $(GROUND_NET), \
 	  $(call run_layout,flow/fill.tcl), \
 	  $(BUILD)/9_final.odb $(BUILD)/final.def $(BUILD)/final.v)

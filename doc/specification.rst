@@ -510,13 +510,24 @@ saved per picosecond of slack is greatest, and swapping goes on until those
 ratios are equal across the remaining candidates, since no further move then
 saves more leakage for the same delay.
 
-In practice each candidate swap is ranked by leakage saved at TT over the
-slack it costs at the slow corner, the best are taken first, and timing is
-updated after each batch. The mix after recovery must have at most 35% SLVT
-cells and at least 30% RVT cells, set by the product's hot-soak leakage
-budget, with setup and hold met at both corners. The keep loop is recovered
-last and keeps a guard band, because every step erodes its margin. The run
-record gives the Vt shares, the leakage at TT and the slack before and after.
+In practice the stage (``flow/recover.tcl``) works on the routed database
+with extracted parasitics and moves a cell one threshold voltage at a time
+(SLVT to LVT, LVT to RVT). A cell's delay increase is estimated from its delay
+in place and the ratio of the two flavours' mean delays in the SS Liberty, and
+its saving is the difference of their leakage at TT. Each round swaps every
+cell whose worst path keeps at least twice that increase over the setup
+margin. Where a path then falls below the margin, the swaps on it are undone
+in order of least leakage saved per picosecond first, until the estimates
+cover the deficit, so that the cells with the best ratio keep the slack. A
+round that still misses a margin is undone as a whole. Clock tree buffers and
+clock gates keep their flavour, so the tree's latency and skew do not move.
+
+The mix after recovery must have at most 35% SLVT cells and at least 30% RVT
+cells, set by the product's hot-soak leakage budget, with setup and hold met
+at both corners. The keep loop (``u_suppress``) is recovered last and keeps a
+guard band of 10 ps more than the rest, because every step erodes its
+margin. The stage's report gives the Vt shares, the leakage at TT and the
+slack before and after.
 
 
 Verification

@@ -86,6 +86,21 @@ export HOLD_MARGIN := 10
 export ROUTE_LAYER_ADJUSTMENT := 0.05
 export ROUTE_TIME_LIMIT := 3600
 
+# Leakage recovery
+# Cells move up one threshold voltage at a time, ranked by leakage at TT saved per ps of delay added.
+TYPICAL_LIB_FILES := $(foreach vt,$(VT_TAGS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+export TYPICAL_LIB_FILES
+# The keep loop sets the clock, so its cells are recovered last and keep this much more slack, in ps.
+export RECOVERY_LAST_PATTERN := u_suppress.*
+export RECOVERY_LAST_GUARD := 10
+export RECOVERY_ROUNDS := 6
+export RECOVERY_MIN_SWAPS := 50
+
 # Fill
 # Each threshold voltage needs fillers of its own implant, to close the rows beside cells of that flavour.
 export FILL_CELLS := $(foreach suffix,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(suffix)))
@@ -102,3 +117,4 @@ export SLVT_CEILING := 35
 export RVT_FLOOR := 30
 export CORE_ASPECT_TOLERANCE := 2
 export TOP_SIGNAL_LAYER := M7
+

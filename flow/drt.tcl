@@ -16,6 +16,10 @@ detailed_route -output_drc $::env(REPORT_DIR)/drc_route.rpt \
 # Repair on extracted parasitics, each round routed and extracted again
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
+
+# The port budgets hang on a register clock pin near the mean clock arrival, chosen as the SDC is
+# read, so it is read again on the extracted layout, as sign-off reads it.
+read_sdc $::env(FUNC_SDC)
 source $::env(ROUTE_HOOK)
 repair_after_route $rules
 

@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 source flow/timing.tcl
-read_db $::env(RESULT_DIR)/8_route.odb
+read_db $::env(RESULT_DIR)/8_recover.odb
 
 filler_placement $::env(FILL_CELLS)
 add_global_connection -net $::env(POWER_NET) -pin_pattern {^VDD$} -power

@@ -212,3 +212,48 @@ SIGNOFF_OUT ?= build/signoff/tcd
 signoff: all
 	$(MAKE) checks early equiv scan-sim xprop-sim
 	signoff run signoff/tcd.toml --out $(SIGNOFF_OUT)
+
+# Hand-off views of the routed block in BUILD/handoff
+# Each timing model is written in a session with its corner alone, because with several corners loaded
+# the faster models take parts of the slow corner's timing.
+export HANDOFF_DIR := $(BUILD)/handoff
+
+.PHONY: handoff handoff-layout handoff-slow handoff-typical handoff-fast handoff-files
+handoff: handoff-layout handoff-slow handoff-typical handoff-fast handoff-files
+	@$(CHECK_PYTHON) scripts/handoff_check.py --top $(DESIGN_TOP) --lef $(HANDOFF_DIR)/$(DESIGN_TOP).lef \
+	  --netlist $(HANDOFF_DIR)/$(DESIGN_TOP).v --clocks $(HANDOFF_CLOCKS) --untimed $(HANDOFF_UNTIMED_PORTS) \
+	  --supply-layer $(SUPPLY_PIN_LAYER) --blocked-layers M1-$(TOP_SIGNAL_LAYER) \
+	  $(foreach corner,slow typical fast,$(corner)=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib) \
+	  > $(REPORT_DIR)/handoff_check.rpt; status=$$?; cat $(REPORT_DIR)/handoff_check.rpt; exit $$status
+
+handoff-layout: fill
+	@mkdir -p $(HANDOFF_DIR)
+	$(call stage,handoff_layout,flow/handoff_layout.tcl $(BUILD)/9_final.odb,, \
+	  $(call run_layout,flow/handoff_layout.tcl), \
+	  $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DIR)/$(DESIGN_TOP).spef)
+
+# $(1) corner, $(2) its cell libraries
+define handoff_model
+	$(call stage,handoff_$(1),flow/handoff_timing.tcl $(FUNC_SDC) $(BUILD)/9_final.odb $(HANDOFF_DIR)/$(DESIGN_TOP).spef, \
+	  $(2) $(MACRO_LIB_FILES), \
+	  HANDOFF_CORNER=$(1) HANDOFF_LIB_FILES="$(2)" $(call run_layout,flow/handoff_timing.tcl), \
+	  $(HANDOFF_DIR)/$(DESIGN_TOP)_$(1).lib)
+endef
+
+handoff-slow: handoff-layout
+	$(call handoff_model,slow,$(SLOW_LIB_FILES))
+
+handoff-typical: handoff-layout
+	$(call handoff_model,typical,$(TYPICAL_LIB_FILES))
+
+handoff-fast: handoff-layout
+	$(call handoff_model,fast,$(FAST_LIB_FILES))
+
+handoff-files: gds
+	@mkdir -p $(HANDOFF_DIR)
+	$(call stage,handoff_files,$(BUILD)/$(DESIGN_TOP).gds $(BUILD)/final.v $(FUNC_SDC) $(SHIFT_SDC),, \
+	  cp $(BUILD)/$(DESIGN_TOP).gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds && \
+	  cp $(BUILD)/final.v $(HANDOFF_DIR)/$(DESIGN_TOP).v && \
+	  cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR), \
+	  $(HANDOFF_DIR)/$(DESIGN_TOP).gds $(HANDOFF_DIR)/$(DESIGN_TOP).v \
+	  $(addprefix $(HANDOFF_DIR)/,$(notdir $(FUNC_SDC) $(SHIFT_SDC))))

@@ -172,28 +172,188 @@ also drives the test enable of every clock gate. In functional mode
 Hand-off views
 ==============
 
-The flow builds the GDS (``build/tcd/tcd.gds``) and the routed netlist with
-the scan chains (``build/tcd/final.v``), and the constraints of both modes are
-in ``constraints/``. The abstract LEF, the Liberty views and the SPEF have no
-make target yet, so the hand-off is incomplete.
+``make handoff`` writes the views of the routed block into
+``build/tcd/handoff/`` and then checks that they agree. Each view is made from
+the final database of the fill stage, and each timing model in a layout
+session of its own. A view is made again only when its inputs change.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
+     - File
+     - How it is made
    * - GDS
-     - Full layout of the block, merged with the standard cells and macros
+     - ``tcd.gds``
+     - Copy of the flow's GDS, the routed layout merged with the standard
+       cells and the macros
    * - Abstract LEF
-     - Outline, pins and routing obstructions
+     - ``tcd.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` (``flow/handoff_layout.tcl``)
    * - Liberty
-     - Timing model of the block's ports
+     - ``tcd_slow.lib``, ``tcd_typical.lib``, ``tcd_fast.lib``
+     - ``write_timing_model`` on the hand-off SPEF, one session per corner
+       (``flow/handoff_timing.tcl``)
    * - Netlist
-     - Routed Verilog netlist with the scan chains
+     - ``tcd.v``
+     - Copy of the routed netlist, with the scan chains and without fill
+       cells
    * - SPEF
-     - Parasitics extracted from the routed block
+     - ``tcd.spef``
+     - ``extract_parasitics`` with the platform's ``rcx_patterns.rules``, then
+       ``write_spef`` (``flow/handoff_layout.tcl``)
    * - SDC
-     - Constraints of the modes ``func`` and ``shift``
+     - ``tcd_func.sdc``, ``tcd_shift.sdc``
+     - Copies of the constraints of the modes ``func`` and ``shift``
+
+Timing models
+-------------
+
+Each model is one cell, ``tcd``, with every signal port (nine of them as
+buses) and the supply pins ``VDD`` and ``VSS``. It is written in the mode
+``func``, from a copy of ``tcd_func.sdc`` without its ``set_driving_cell``
+line. That copy is kept beside the model as ``tcd_CORNER_model.sdc``. Had the
+driving cell stayed in, its delay would be counted into every arc and then
+again by the top's own driver. A model written with several corners loaded
+took the slow corner's minimum period into the fast model (648.3 ps in place
+of 447.0 ps), so every corner gets a session of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Cells
+     - Conditions
+   * - ``tcd_slow.lib``
+     - ASAP7 SS
+     - 0.63 V, 100 C
+   * - ``tcd_typical.lib``
+     - ASAP7 TT
+     - 0.70 V, 25 C
+   * - ``tcd_fast.lib``
+     - ASAP7 FF
+     - 0.77 V, 0 C
+
+Each model contains:
+
+* setup arcs from ``clk`` or ``ring_clk`` on every input except ``scan_en``,
+  which the mode holds at 0, and hold arcs on the same inputs except
+  ``rst_n``, whose hold check is cut in the constraints,
+* early and late clock-to-output arcs on every output except
+  ``det_tdata[63:42]``, which are always zero and driven by tie cells,
+* the insertion delay (minimum and maximum clock tree path), the minimum
+  period and the minimum pulse width of ``clk`` and ``ring_clk``.
+
+The figures below are read from the models at a clock transition of 20 ps and
+a load of 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Insertion delay
+     - Minimum period
+     - Clock to output
+   * - Slow
+     - ``clk``
+     - 271 to 367 ps
+     - 648.3 ps
+     - 410 to 576 ps
+   * - Slow
+     - ``ring_clk``
+     - 79 to 95 ps
+     - 834.9 ps
+     - 240 to 348 ps
+   * - Typical
+     - ``clk``
+     - 207 to 277 ps
+     - 495.8 ps
+     - 302 to 415 ps
+   * - Typical
+     - ``ring_clk``
+     - 61 to 71 ps
+     - 603.3 ps
+     - 167 to 236 ps
+   * - Fast
+     - ``clk``
+     - 168 to 227 ps
+     - 447.0 ps
+     - 241 to 330 ps
+   * - Fast
+     - ``ring_clk``
+     - 50 to 58 ps
+     - 476.7 ps
+     - 125 to 171 ps
+
+The arcs are measured from the ``clk`` and ``ring_clk`` pins, so they contain
+the block's insertion delay. Inputs therefore need a long hold time at the pin
+(about 130 to 160 ps on the feature inputs at the slow corner), which a top
+whose tree allows for the insertion delay meets.
+
+The setup and hold arcs and the minimum period contain the block's own
+derates (5% on cells and nets, 10% on the SRAM macros). The clock-to-output
+arcs and the insertion delays do not, as a model written without the derates
+showed, so the top's derate applies to them as to any cell.
+
+The SRAM macros have a typical view only, which is read at all three corners.
+Every path through a macro is therefore an estimate at the slow and fast
+corners.
+
+The layout tool leaves path exceptions with ``-to`` out of a model. The
+outputs ``scan_out[15:0]`` therefore have clock-to-output arcs although the
+mode ``func`` does not time them, which makes the model tighter than the
+block's constraints there. Scan shift has no model.
+
+Parasitics
+----------
+
+The ASAP7 platform has one set of extraction rules with a single RC model, so
+``tcd.spef`` serves all three corners, and no RC corner (such as maximum or
+minimum capacitance) is modelled. It holds the signal nets only. Its net names are those of ``tcd.v``.
+Read with the netlist into OpenSTA, it left 71 drivers unannotated, all of
+them outputs without a load (unused SRAM read bits and carry outputs).
+
+Abstract
+--------
+
+The pins stand on the edges given in the Specification, section Pin sides.
+The feature and detection pins are on M6 at the west and east edges, and the
+template pins on M5 at the north edge. ``clk`` and ``rst_n`` are on M5 near
+the middle of the south edge, with the scan pins to their west and the ring
+pins to their east. ``clk`` and ``ring_clk`` are declared with ``USE SIGNAL``.
+``VDD`` and ``VSS`` are the M9 straps, thirteen of each rail, 1.6 um wide at a
+pitch of 21.6 um, running over the height of the core. Every layer that the
+block uses, M1 to M9 and the threshold-voltage implants, is blocked over the
+whole outline. The top therefore routes nothing across the block, and its
+grid joins the block on the M9 straps.
+
+Constraints
+-----------
+
+Both SDC files source the sign-off command's SDC procedures
+(``/opt/signoff/sdc.tcl``) for their port budgets. ``at_mean_arrival`` hangs
+the budgets on a register clock pin near the mean clock arrival of the routed
+block. A tool that reads the files needs those procedures.
+
+Check
+-----
+
+``make handoff`` ends with ``scripts/handoff_check.py``, whose report goes to
+``build/tcd/reports/handoff_check.rpt``. It fails unless:
+
+* the ports of ``tcd.v``, the signal pins of ``tcd.lef`` and the pins of every
+  model are the same, with the same directions,
+* ``VDD`` and ``VSS`` are on M9 alone, and M1 to M7 are blocked,
+* ``clk`` and ``ring_clk`` are clock pins with setup, hold, clock-to-output and
+  insertion arcs, every timed input has a setup arc, and every timed output a
+  clock-to-output arc,
+* every clock-to-output arc, insertion delay and minimum period is shorter at
+  the typical corner than at the slow one, and shorter at the fast corner than
+  at the typical one.
+
+A fast model written with all corners loaded fails the last rule on its
+minimum periods, and so do the slow and fast models swapped.
 
 
 Power and IR drop

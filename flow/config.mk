@@ -118,3 +118,8 @@ export RVT_FLOOR := 30
 export CORE_ASPECT_TOLERANCE := 2
 export TOP_SIGNAL_LAYER := M7
 
+# Hand-off
+export SUPPLY_PIN_LAYER := M9
+HANDOFF_CLOCKS := clk ring_clk
+# The functional model has no arcs on scan_en, which the mode holds at 0, nor on det_tdata[63:42], which are always zero.
+HANDOFF_UNTIMED_PORTS := scan_en det_tdata[63:42]

@@ -40,6 +40,13 @@ buffer_ports -buffer_cell $::env(PORT_BUFFER_CELL)
 repair_design
 
 detailed_placement
+
+# Setup repair on the placed layout with ideal clocks
+# The line buffer's read multiplexer spans the eight macros, and its select nets break the slew limit
+# until they are buffered for timing, which repair_design alone does not do.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

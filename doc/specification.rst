@@ -376,19 +376,30 @@ reset so that every flip-flop behind the gate takes the reset.
    * - Suppress
      - ``tcd_suppress``
      - The sorter's list
+   * - Parameter table
+     - ``tcd_param_table``
+     - The scorer's wake, and a register access from the cycle in which the
+       bridge takes the request until the read's last register
+
+The parameter table reads for the scorer in step with it, because both gates
+share the scorer's wake and so pass the same edges. A register access opens
+the table's clock one cycle before ``reg_access``, when the bridge takes the
+synchronized request, and keeps it open through the apply and read steps.
 
 The feature and template inputs, the sequencer, the register bridge, the
-registers, the parameter table and the detection output stay on the ungated
-branch, because the first beat of a stream or a ring request cannot be
-predicted a cycle ahead. A ``tready`` is never high while the logic that
+registers and the detection output stay on the ungated branch, because the
+first beat of a stream or a ring request cannot be predicted a cycle ahead. A ``tready`` is never high while the logic that
 takes its beat is not clocked. The SRAM macros run on the ungated clock with
 their chip enable low when unused. Inside every unit, synthesis infers the
 fine-grained gates. Every gate is an ICGx1 behind ``tcd_clock_gate`` with its
 test enable on ``scan_en``.
 
 Standard-cell power with the clocks running and no stream must stay at or
-below 15% of the sustained run's. The plan's design review estimated about 5%
-with this structure.
+below 15% of the sustained run's. ``make idle-power`` measures it on the
+routed netlist (see Verification). With the parameter table on the ungated
+branch it was 24.3%, because the table's 1,446 free-running flip-flops and
+1,296 inferred gates were nearly all of that branch's clock sinks, so the
+table got its own root gate.
 
 
 Floorplan

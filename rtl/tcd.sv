@@ -63,6 +63,7 @@ module tcd
   logic candidate_wake;
   logic sorter_wake;
   logic suppress_wake;
+  logic param_wake;
   logic window_clk;
   logic template_clk;
   logic array_clk;
@@ -70,6 +71,7 @@ module tcd
   logic candidate_clk;
   logic sorter_clk;
   logic suppress_clk;
+  logic param_clk;
 
   tcd_clock_gate u_window_gate (
     .clk       (clk),
@@ -127,6 +129,14 @@ module tcd
     .gated_clk (suppress_clk)
   );
 
+  tcd_clock_gate u_param_gate (
+    .clk       (clk),
+    .wake      (param_wake),
+    .force_on  (rst),
+    .scan_en   (scan_en),
+    .gated_clk (param_clk)
+  );
+
   // Register ring and bridge
   logic                   access_start;
   logic                   access_write;
@@ -171,6 +181,7 @@ module tcd
     .access_rdata  (access_rdata),
     .clk           (clk),
     .rst           (rst),
+    .access_wake   (access_wake),
     .reg_access    (reg_access),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),
@@ -231,13 +242,17 @@ module tcd
     .table_index       (table_index),
     .table_field       (table_field),
     .table_wdata       (table_wdata),
-    .table_rdata       (table_rdata)
+    .table_rdata       (table_rdata),
+    .table_wake        (table_wake)
   );
+
+  // The scorer port reads in step with the scorer, whose wake also opens the table's clock.
+  assign param_wake = scorer_wake | access_wake | table_wake;
 
   tcd_param_table #(
     .ROWS (ROWS)
   ) u_param_table (
-    .clk             (clk),
+    .clk             (param_clk),
     .rst             (rst),
     .table_write     (table_write),
     .table_index     (table_index),

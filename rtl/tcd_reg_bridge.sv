@@ -20,6 +20,7 @@ module tcd_reg_bridge
   // Core side
   input  logic        clk,
   input  logic        rst,
+  output logic        access_wake,
   output logic        reg_access,
   output logic        reg_write,
   output logic [15:0] reg_addr,
@@ -104,6 +105,10 @@ module tcd_reg_bridge
   // A ring reset lasts longer than a core access (8 clk cycles against 6), so req can never
   // fall and rise again while an access runs, and the core side needs no busy state.
   assign start = req_seen & req_low_seen;
+
+  // The parameter table's gated clock needs its first edge at the end of reg_access's cycle,
+  // and its gate registers the enable, so the wake comes a cycle ahead.
+  assign access_wake = start;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -42,7 +42,8 @@ module tcd_regs
   output logic [7:0]  table_index,
   output logic        table_field,
   output logic [WRITE_WIDTH-1:0] table_wdata,
-  input  logic [31:0] table_rdata
+  input  logic [31:0] table_rdata,
+  output logic        table_wake
 );
 
   localparam int ENTRIES = 16 * ROWS;
@@ -121,6 +122,9 @@ module tcd_regs
                          | select_cand_drops | select_table);
 
   // Parameter table port
+  // The table runs on a gated clock that must tick from the decode through the read's last
+  // register, so the wake covers the access until its reply step.
+  assign table_wake = reg_access | step_apply | step_read;
   assign table_index = reg_addr[8:1];
   assign table_field = reg_addr[0];
   assign table_wdata = reg_wdata;

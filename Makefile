@@ -257,3 +257,54 @@ handoff-files: gds
 	  cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR), \
 	  $(HANDOFF_DIR)/$(DESIGN_TOP).gds $(HANDOFF_DIR)/$(DESIGN_TOP).v \
 	  $(addprefix $(HANDOFF_DIR)/,$(notdir $(FUNC_SDC) $(SHIFT_SDC))))
+
+# Idle against full-load standard-cell power of the routed block, from the bench's idle and workload runs
+IDLE_POWER_DIR ?= $(BUILD)/idle_power
+IDLE_POWER_NETLIST ?= $(BUILD)/final.v
+IDLE_POWER_DB ?= $(BUILD)/9_final.odb
+IDLE_POWER_THREADS ?= 4
+IDLE_POWER_BENCH := tb/tcd_model_pkg.sv tb/tcd_tb_pkg.sv tb/tcd_tb.sv
+.PHONY: idle-power
+
+# The RTL run of each test gives its window, and the netlist run records the activity over it.
+idle-power:
+	@mkdir -p $(IDLE_POWER_DIR)
+	@fail() { echo "IDLE FAIL: $$1"; exit 1; }; \
+	test -n "$(IDLE_POWER_LIMIT_PCT)" -a -n "$(IDLE_POWER_MIN_ANNOTATED_PCT)" || fail "no limits set"; \
+	test -n "$(TYPICAL_LIB_FILES)" || fail "no typical libraries set"; \
+	for file in $(IDLE_POWER_NETLIST) $(IDLE_POWER_DB) $(TYPICAL_LIB_FILES); do \
+	  test -s $$file || fail "missing $$file"; \
+	done; \
+	rm -f $(IDLE_POWER_DIR)/*.log $(IDLE_POWER_DIR)/*.saif $(IDLE_POWER_DIR)/*.rpt; \
+	for file in $(RTL_FILES) tb/models/*.sv $(IDLE_POWER_BENCH); do echo $$file; done > $(IDLE_POWER_DIR)/rtl.f; \
+	scripts/sim_cells.sh $(CELL_MODEL_DIR) $(IDLE_POWER_DIR)/cells > $(IDLE_POWER_DIR)/gate.f || fail "no cell models"; \
+	for file in tb/models/fakeram_*.sv $(IDLE_POWER_NETLIST) $(IDLE_POWER_BENCH) tb/tcd_activity.sv; do \
+	  echo $$file; \
+	done >> $(IDLE_POWER_DIR)/gate.f; \
+	for run in idle:idle load:workload; do \
+	  window=$${run%%:*}; test=$${run#*:}; \
+	  rtl_log=$(IDLE_POWER_DIR)/rtl_$$window.log; gate_log=$(IDLE_POWER_DIR)/gate_$$window.log; \
+	  $(call run_simulation,$(IDLE_POWER_DIR)/rtl.f,tcd_tb,+test=$$test) > $$rtl_log 2>&1; \
+	  echo "exit $$?" >> $$rtl_log; \
+	  span=$$($(CHECK_PYTHON) scripts/idle_power.py window $$rtl_log $$window) || { echo "$$span"; exit 1; }; \
+	  set -- $$span; start=$$1; end=$$2; \
+	  begin=$$SECONDS; \
+	  activity=$(IDLE_POWER_DIR)/$$window.saif; \
+	  $(call run_activity_simulation,$(IDLE_POWER_DIR)/gate.f,tcd_tb tcd_activity,+test=$$test +activity_end_ns=$$end,$$activity,tcd_tb.dut,$$start) \
+	    > $$gate_log 2>&1; \
+	  echo "exit $$?" >> $$gate_log; \
+	  grep -q '^exit 0$$' $$gate_log || fail "netlist run of $$test stopped, see $$gate_log"; \
+	  echo "$$window window $$start to $$end ns, netlist run $$(( SECONDS - begin )) s"; \
+	done; \
+	begin=$$SECONDS; \
+	THREADS=$(IDLE_POWER_THREADS) POWER_DB=$(IDLE_POWER_DB) ACTIVITY_SCOPE=tcd_tb/dut IDLE_POWER_DIR=$(IDLE_POWER_DIR) \
+	  IDLE_ACTIVITY=$(IDLE_POWER_DIR)/idle.saif LOAD_ACTIVITY=$(IDLE_POWER_DIR)/load.saif \
+	  $(call run_layout,scripts/idle_power.tcl) > $(IDLE_POWER_DIR)/power.log 2>&1 \
+	  || fail "power analysis stopped, see $(IDLE_POWER_DIR)/power.log"; \
+	echo "power analysis $$(( SECONDS - begin )) s"; \
+	$(CHECK_PYTHON) scripts/idle_power.py check --report $(IDLE_POWER_DIR)/idle_power.rpt \
+	  --limit $(IDLE_POWER_LIMIT_PCT) --min-annotated $(IDLE_POWER_MIN_ANNOTATED_PCT) \
+	  --run idle:$(IDLE_POWER_DIR)/rtl_idle.log:$(IDLE_POWER_DIR)/gate_idle.log:$(IDLE_POWER_DIR)/idle.saif \
+	  --run load:$(IDLE_POWER_DIR)/rtl_load.log:$(IDLE_POWER_DIR)/gate_load.log:$(IDLE_POWER_DIR)/load.saif \
+	  | tee $(IDLE_POWER_DIR)/idle_power.txt; \
+	exit $${PIPESTATUS[0]}

@@ -118,6 +118,12 @@ export RVT_FLOOR := 30
 export CORE_ASPECT_TOLERANCE := 2
 export TOP_SIGNAL_LAYER := M7
 
+# Idle power
+# Standard-cell power with clocks running and no stream, in percent of full load, and the share of
+# nets and pins that the activity files must reach
+export IDLE_POWER_LIMIT_PCT := 15
+export IDLE_POWER_MIN_ANNOTATED_PCT := 99
+
 # Hand-off
 export SUPPLY_PIN_LAYER := M9
 HANDOFF_CLOCKS := clk ring_clk

@@ -736,6 +736,17 @@ module tcd_tb;
     stim.build_frame(0, 0, 12);
     stim.push_frame_beats();
 
+    // Full-load window for power: eight passes from the last beat of row 0, while the array
+    // computes row 1. A window of the whole row would take the netlist simulation over an hour.
+    fork
+      begin
+        wait (rows_done >= 1);
+        $display("FIGURE load_start_ns %0d", longint'($realtime));
+        repeat (8 * 576) @(posedge clk);
+        $display("FIGURE load_end_ns %0d", longint'($realtime));
+      end
+    join_none
+
     wait_detections(real'(passes) * 576.0 * clk_period_ns * 4.0, "workload rows 0 and 1");
     if (row_end_cycle.size() >= 2) begin
       row_cycles = row_end_cycle[1] - row_end_cycle[0];

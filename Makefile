@@ -209,9 +209,11 @@ xprop-sim:
 # Every level from RTL to GDS, the project's own checks and the whole sign-off run
 SIGNOFF_OUT ?= build/signoff/tcd
 .PHONY: signoff
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: all
-	$(MAKE) checks early equiv scan-sim xprop-sim
-	signoff run signoff/tcd.toml --out $(SIGNOFF_OUT)
+	$(MAKE) checks early equiv scan-sim xprop-sim handoff idle-power
+	signoff run signoff/tcd.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # Hand-off views of the routed block in BUILD/handoff
 # Each timing model is written in a session with its corner alone, because with several corners loaded

@@ -88,7 +88,7 @@ route: grt
 recover: route
 	$(call stage,recover,flow/setup.tcl flow/rc.tcl flow/timing.tcl flow/recover.tcl $(FUNC_SDC) $(BUILD)/8_route.odb, \
 	  $(TIMING_CORNERS) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LAYOUT_DONT_USE_CELLS) \
-	  $(RECOVERY_LAST_PATTERN) $(RECOVERY_LAST_GUARD) $(RECOVERY_ROUNDS) $(RECOVERY_MIN_SWAPS), \
+	  $(RECOVERY_SETUP_MARGIN) $(RECOVERY_LAST_PATTERN) $(RECOVERY_LAST_GUARD) $(RECOVERY_ROUNDS) $(RECOVERY_MIN_SWAPS), \
 	  CORNERS="$(TIMING_CORNERS)" $(call run_layout,flow/recover.tcl), \
 	  $(BUILD)/8_recover.odb $(REPORT_DIR)/recover.rpt)
 

@@ -98,6 +98,9 @@ export TYPICAL_LIB_FILES
 # The keep loop sets the clock, so its cells are recovered last and keep this much more slack, in ps.
 export RECOVERY_LAST_PATTERN := u_suppress.*
 export RECOVERY_LAST_GUARD := 10
+# Setup slack that recovery leaves, in ps. Sign-off read an SRAM read path 5 ps worse than the
+# recovery's own timing did, so recovery keeps more than the repair margin.
+export RECOVERY_SETUP_MARGIN := 10
 export RECOVERY_ROUNDS := 6
 export RECOVERY_MIN_SWAPS := 50
 

@@ -343,7 +343,7 @@ proc recovery_round {cells guard} {
 }
 
 # A margin that the routed layout already misses is held at the routed figure instead.
-set ::setup_margin [expr {min($::env(SETUP_MARGIN), [lindex $before 2 0], [lindex $before 2 2])}]
+set ::setup_margin [expr {min($::env(RECOVERY_SETUP_MARGIN), [lindex $before 2 0], [lindex $before 2 2])}]
 set ::hold_margin [expr {min($::env(HOLD_MARGIN), [lindex $before 2 1], [lindex $before 2 3])}]
 set keep_pattern $::env(RECOVERY_LAST_PATTERN)
 set keep_guard $::env(RECOVERY_LAST_GUARD)

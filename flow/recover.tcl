@@ -221,10 +221,28 @@ proc failing_paths {} {
   return $paths
 }
 
+# Output pins over the slew limit at either corner
+# A slower flavour also drives a slower edge, and a hold buffer on a long net can then pass the limit.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
 # The port budgets hang on a register clock pin near the mean arrival, chosen as the SDC is read,
 # and a cell swap replaces that pin. Reading the SDC again chooses it afresh, as sign-off does.
 proc timing_met {} {
   read_sdc $::env(FUNC_SDC)
+  if {[llength [slew_violators]] > $::slew_violators_before} {
+    return 0
+  }
   foreach scene {slow fast} {
     set handle [sta::find_scene $scene]
     if {[sta::worst_slack_scene $handle max] * 1e12 < $::setup_margin
@@ -275,6 +293,23 @@ proc recovery_round {cells guard} {
   for {set pass 0} {$pass < 30 && ![timing_met]} {incr pass} {
     set paths [failing_paths]
     set undone 0
+
+    # Swapped drivers of pins over the slew limit go back first.
+    foreach name [slew_violators] {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$pin eq ""} {
+        continue
+      }
+      set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      foreach driver $drivers {
+        set owner [get_full_name [get_property $driver instance]]
+        if {[dict exists $swapped $owner] && ![info exists frozen($owner)]} {
+          replace_cell [lindex [dict get $swapped $owner] 0] [lindex [dict get $swapped $owner] 1]
+          set frozen($owner) 1
+          incr undone
+        }
+      }
+    }
     foreach path $paths {
       set deficit [expr {($::setup_margin - [get_property $path slack]) + 1.0}]
       set on_path {}
@@ -341,6 +376,9 @@ proc recovery_round {cells guard} {
   }
   return [list [dict size $swapped] $reverted]
 }
+
+set ::slew_violators_before [llength [slew_violators]]
+puts "recovery: $::slew_violators_before pins over the slew limit before"
 
 # A margin that the routed layout already misses is held at the routed figure instead.
 set ::setup_margin [expr {min($::env(RECOVERY_SETUP_MARGIN), [lindex $before 2 0], [lindex $before 2 2])}]

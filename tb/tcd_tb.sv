@@ -1506,7 +1506,9 @@ module tcd_tb;
     int place;
     count = 8;
     shifts = '{0, 1, 2, 4, 8, 12, 15, 0};
-    start_watchdog(7.0 * real'(stim.groups_of(count)) * 30.0 * 576.0 * clk_period_ns * 3.0 + 200000.0);
+    start_watchdog(7.0 * real'(stim.groups_of(count)) * 30.0 * 576.0 * clk_period_ns * 3.0 +
+                   real'((stim.max_templates + 28) / 29 * stim.groups_of(stim.max_templates)) *
+                   15.0 * 576.0 * clk_period_ns * 3.0 + 300000.0);
 
     // Template 0: every weight -128 with bias -2^25 and shift 0
     for (int e = 0; e < ELEMENTS; e++)
@@ -1561,6 +1563,76 @@ module tcd_tb;
     stim.push_frame(0, 12, count);
     wait_detections(7.0 * real'(stim.groups_of(count)) * 30.0 * 576.0 * clk_period_ns * 2.0,
                     "score rows");
+    quiet_check(1000);
+    check_counters();
+    score_bias_bits();
+  endtask
+
+  // Every template at T = 16R with shift 0 and an unsaturated score, so that any inverted
+  // bias bit changes its detection. A low bit moves the score and a high one saturates it.
+  // Template t = 16i + c has weight 1 on channel c at (0, 0) and at (i / 3, i % 3 + 1), and
+  // its threshold is its score on a pair of equal bytes at that offset. Pairs of one channel
+  // lie at least 7 cells apart, so each template is a candidate at its own place only.
+  task automatic score_bias_bits();
+    int count;
+    int rows;
+    int y;
+    int x;
+    int dy;
+    int dx;
+    int level;
+    int bias;
+    int first;
+    int seen [];
+    logic [63:0] word;
+    count = stim.max_templates;
+    rows = (count + 28) / 29;
+    wait_not_busy(20000.0);
+
+    for (int t = 0; t < count; t++) begin
+      dy = t / 16 / 3;
+      dx = t / 16 % 3 + 1;
+      stim.weights_single(t, stim.element_of(0, 0, t % 16), 1);
+      stim.weight_store[t][stim.element_of(dy, dx, t % 16)] = 8'sd1;
+      level = 100 + t % 50;
+      case (t % 4)
+        0: bias = 32'h5555;
+        1: bias = ~32'h5555;
+        2: bias = 1 << (t % 15);
+        default: bias = ~(1 << (t % 15));
+      endcase
+      program_template(t, bias, 0, 2 * level + bias);
+    end
+    stim.load_weights();
+    configure(1, 2 * (rows + 5), count);
+    stim.push_stub_frame();
+
+    // Template t in output row t / 29, at x = 4 (t % 29) shifted by 2 in odd rows
+    stim.features_clear();
+    for (int t = 0; t < count; t++) begin
+      y = t / 29;
+      x = 4 * (t % 29) + 2 * (y % 2);
+      dy = t / 16 / 3;
+      dx = t / 16 % 3 + 1;
+      stim.feature_store[y][x][t % 16] = 8'(100 + t % 50);
+      stim.feature_store[y + dy][x + dx][t % 16] = 8'(100 + t % 50);
+    end
+    first = stim.expected_queue.size();
+    stim.push_frame(1, rows + 5, count);
+
+    // Each template once in the expected words, below saturation
+    seen = new[count];
+    for (int i = first; i < stim.expected_queue.size(); i++) begin
+      word = stim.expected_queue[i][63:0];
+      if (!word[41] && word[23:16] < count && word[15:0] != 16'h7FFF && word[15:0] != 16'h8000)
+        seen[word[23:16]]++;
+    end
+    foreach (seen[t])
+      if (seen[t] != 1)
+        fail($sformatf("bias case: template %0d expected %0d times unsaturated", t, seen[t]));
+
+    wait_detections(real'(rows * stim.groups_of(count)) * 15.0 * 576.0 * clk_period_ns * 2.0 +
+                    50000.0, "bias rows");
     quiet_check(1000);
     check_counters();
   endtask

@@ -216,7 +216,7 @@ line. That copy is kept beside the model as ``tcd_CORNER_model.sdc``. Had the
 driving cell stayed in, its delay would be counted into every arc and then
 again by the top's own driver. A model written with several corners loaded
 took the slow corner's minimum period into the fast model (648.3 ps in place
-of 447.0 ps), so every corner gets a session of its own.
+of 447.0 ps on an earlier layout), so every corner gets a session of its own.
 
 .. list-table::
    :header-rows: 1
@@ -244,8 +244,8 @@ Each model contains:
 * the insertion delay (minimum and maximum clock tree path), the minimum
   period and the minimum pulse width of ``clk`` and ``ring_clk``.
 
-The figures below are read from the models at a clock transition of 20 ps and
-a load of 10 fF.
+The figures below are read from the models of the routed layout of run R09
+at a clock transition of 20 ps and a load of 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -257,39 +257,39 @@ a load of 10 fF.
      - Clock to output
    * - Slow
      - ``clk``
-     - 271 to 367 ps
-     - 648.3 ps
-     - 410 to 576 ps
+     - 298 to 406 ps
+     - 657.1 ps
+     - 438 to 712 ps
    * - Slow
      - ``ring_clk``
-     - 79 to 95 ps
-     - 834.9 ps
-     - 240 to 348 ps
+     - 98 to 111 ps
+     - 881.1 ps
+     - 258 to 455 ps
    * - Typical
      - ``clk``
-     - 207 to 277 ps
-     - 495.8 ps
-     - 302 to 415 ps
+     - 230 to 306 ps
+     - 530.6 ps
+     - 327 to 497 ps
    * - Typical
      - ``ring_clk``
-     - 61 to 71 ps
-     - 603.3 ps
-     - 167 to 236 ps
+     - 74 to 83 ps
+     - 630.7 ps
+     - 179 to 304 ps
    * - Fast
      - ``clk``
-     - 168 to 227 ps
-     - 447.0 ps
-     - 241 to 330 ps
+     - 186 to 250 ps
+     - 466.2 ps
+     - 262 to 375 ps
    * - Fast
      - ``ring_clk``
-     - 50 to 58 ps
-     - 476.7 ps
-     - 125 to 171 ps
+     - 60 to 67 ps
+     - 496.4 ps
+     - 135 to 219 ps
 
 The arcs are measured from the ``clk`` and ``ring_clk`` pins, so they contain
-the block's insertion delay. Inputs therefore need a long hold time at the pin
-(about 130 to 160 ps on the feature inputs at the slow corner), which a top
-whose tree allows for the insertion delay meets.
+the block's insertion delay. Inputs therefore need a hold time at the pin of
+the order of that delay, which a top whose tree allows for the insertion
+delay meets.
 
 The setup and hold arcs and the minimum period contain the block's own
 derates (5% on cells and nets, 10% on the SRAM macros). The clock-to-output
@@ -311,8 +311,9 @@ Parasitics
 The ASAP7 platform has one set of extraction rules with a single RC model, so
 ``tcd.spef`` serves all three corners, and no RC corner (such as maximum or
 minimum capacitance) is modelled. It holds the signal nets only. Its net names are those of ``tcd.v``.
-Read with the netlist into OpenSTA, it left 71 drivers unannotated, all of
-them outputs without a load (unused SRAM read bits and carry outputs).
+Read once with the netlist into OpenSTA, on an earlier routed layout, it left
+71 drivers unannotated, all of them outputs without a load (unused SRAM read
+bits and carry outputs). That read is not part of ``make handoff``.
 
 Abstract
 --------

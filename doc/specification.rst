@@ -12,7 +12,11 @@ number of template rows in the correlation array and the top-level parameter
 ``ROWS``, which accepts 2 to 9. R was planned at 8 (128 templates), but the
 first synthesis at R = 8 counted 72,405 cells (run R01), well short of the
 planned 82,000. R = 9 (144 templates) comes nearest that count and is the
-value chosen for the block. At R = 9 synthesis counts 80,027 cells (run R04).
+value chosen for the block. At R = 9 synthesis counts 80,113 cells (run R08).
+
+The RTL is frozen at commit 51ae113, with the outline given under Floorplan.
+A later RTL change needs a reason from a report, a review finding or a
+failing test.
 
 The SoC carries four instances, one for each surround camera. Ports, stream
 formats, registers and the bit-exact computation are given in the Interface
@@ -419,18 +423,19 @@ The macros cover 16,850 um\ :sup:`2`, eight of 16.72 x 84 um and eight of
 16.72 x 42 um. With the plan's estimate of 11,500 um\ :sup:`2` of cells, the
 core area is 45,726 um\ :sup:`2` and the core about 262 x 175 um.
 Synthesis at R = 9 replaced this estimate, and the outline below is the one
-fixed for the block (run R04). Its utilization is 61.87% by the definition
-above.
+fixed for the block. It was set from the synthesis of run R04 (13,524.5
+um\ :sup:`2` of cells, 61.87%), and the frozen RTL of commit 51ae113 fills it
+to 61.90% (run R08).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Plan's estimate
-     - Synthesis at R = 9 (run R04)
+     - Frozen RTL at R = 9 (run R08)
    * - Cell area, scan flip-flops included
      - 11,500 um\ :sup:`2`
-     - 13,524.5 um\ :sup:`2`
+     - 13,535.1 um\ :sup:`2`
    * - Macro area
      - 16,850 um\ :sup:`2`
      - 16,853.8 um\ :sup:`2`
@@ -445,7 +450,7 @@ above.
      - 275.724 x 185.220 um
    * - Utilization
      - 62%
-     - 61.87%
+     - 61.90%
    * - Line-buffer arrangement
      - One row of eight
      - Two rows of four

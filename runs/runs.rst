@@ -14,8 +14,16 @@ R03    22ee514   bench, coverage, mutants        RTL                n/a       n/
 R04    27c2c1e   routed layout                   GDS                +12.8     0          +11.9     0         0      14,710
 R05    5a9a1e0   whole sign-off                  GDS                +11.0     0          +12.0     0         0      14,781
 R06    27c2c1e   sign-off rerun of R05's misses  GDS                +12.8     0          +11.9     0         0      14,710
+R07    f0faf23   idle power of R04's layout      GDS                n/a       n/a        n/a       n/a       n/a    n/a
+R08    29bd85e   recovery to 5 ps, sign-off      GDS                +5.0      0          +12.2     0         0      14,732
+R09    06bcef9   routed, recovered to 10 ps      GDS                +10.1     0          +12.2     0         0      14,732
+R10    06bcef9   idle power of R09's layout      GDS                n/a       n/a        n/a       n/a       n/a    n/a
+R11    06bcef9   whole sign-off, recorded        GDS                +11.4     0          +11.4     0         0      14,732
 =====  ========  ==============================  =================  ========  =========  ========  ========  =====  ===========
 
 R01 ran on the RTL just before its first commit, and R02 on b8847e7 itself. The records:
 r01_first_synthesis.rst (R01, R02's count and outline), r02_placed_timing.rst (R02 and the RTL
-fixes), r03_function.rst (R03), r05_signoff.rst (R04 to R06).
+fixes), r03_function.rst (R03), r05_signoff.rst (R04 to R06), r07_idle_recovery.rst (R07 to R11).
+From R08 on, "placed" timing is after setup repair at placement (+20.5 ps), and WNS and hold
+are the flow's own extracted figures after leakage recovery, except R11's, which are the
+sign-off command's.

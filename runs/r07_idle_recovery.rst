@@ -125,3 +125,19 @@ passed (6 of 6, 630 s) and renewed its one figure, ``wire_length_um`` (581,123).
 has followed these two changes, so no single run has given SIGNOFF PASS yet, and the
 project's own clock skew budget is missed in any case.
 
+Mutants after the bias case (R12)
+---------------------------------
+
+R11's mutant check caught 26 of 30 mutants (86.7%). One survivor inverted bit 5 of template
+73's bias in the scorer read, and the score run used templates 0 to 7 only. The score run now
+ends with a frame in which every template is a candidate at one position, at shift 0 and with
+an unsaturated score (commit c26dafc). ``signoff run --only lock,design,bench,coverage,mutants``
+on that commit::
+
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed       (99.652 % of lines, 98.92 % of branches)
+    PASS  mutants      2 of 2 items passed       (27 of 30 caught, 90 %; 19 of 20 in control, 95 %)
+
+The three survivors of the first draw and the one of the control draw are discussed in
+``tb/README.rst``, section Limits. One of them, in the template buffer's look-ahead, has no
+test and no explanation yet.

@@ -19,11 +19,12 @@ R08    29bd85e   recovery to 5 ps, sign-off      GDS                +5.0      0 
 R09    06bcef9   routed, recovered to 10 ps      GDS                +10.1     0          +12.2     0         0      14,732
 R10    06bcef9   idle power of R09's layout      GDS                n/a       n/a        n/a       n/a       n/a    n/a
 R11    06bcef9   whole sign-off, recorded        GDS                +11.4     0          +11.4     0         0      14,732
+R12    c26dafc   bench, coverage, mutants        RTL                n/a       n/a        n/a       n/a       n/a    n/a
 =====  ========  ==============================  =================  ========  =========  ========  ========  =====  ===========
 
 R01 ran on the RTL just before its first commit, and R02 on b8847e7 itself. The records:
 r01_first_synthesis.rst (R01, R02's count and outline), r02_placed_timing.rst (R02 and the RTL
-fixes), r03_function.rst (R03), r05_signoff.rst (R04 to R06), r07_idle_recovery.rst (R07 to R11).
+fixes), r03_function.rst (R03), r05_signoff.rst (R04 to R06), r07_idle_recovery.rst (R07 to R12).
 From R08 on, "placed" timing is after setup repair at placement (+20.5 ps), and WNS and hold
 are the flow's own extracted figures after leakage recovery, except R11's, which are the
 sign-off command's.

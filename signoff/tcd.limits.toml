@@ -88,3 +88,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_group_cycles"
 max = 612
+
+# Outline fixed at RTL freeze: 62% starting utilization of the frozen RTL's cells and macros, 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 51069.6

@@ -133,8 +133,7 @@ checks:
 	  $(CHECK_PYTHON) scripts/utilization.py $$def --min $$start --max $$end || status=1; \
 	  $(CHECK_PYTHON) scripts/scan_chains.py $$def --chains $(SCAN_CHAINS) --spread $(SCAN_SPREAD) || status=1; \
 	  $(CHECK_PYTHON) scripts/vt_shares.py $$def --max-slvt $(SLVT_CEILING) --min-rvt $(RVT_FLOOR) || status=1; \
-	  $(CHECK_PYTHON) scripts/floorplan_check.py $$def --halo $(MACRO_HALO) --aspect $(ASPECT_RATIO) \
-	    --aspect-tolerance $(CORE_ASPECT_TOLERANCE) --top-layer $(TOP_SIGNAL_LAYER) || status=1; \
+	  $(CHECK_PYTHON) scripts/floorplan_check.py $$def --halo $(MACRO_HALO) --aspect $(ASPECT_RATIO) --top-layer $(TOP_SIGNAL_LAYER) || status=1; \
 	done; \
 	for def in $(SKEW_DEFS); do \
 	  echo "== $$def"; \

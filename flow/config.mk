@@ -34,6 +34,7 @@ export SYNTH_EFFORT := high
 
 # Floorplan
 export CORE_UTILIZATION := 62
+# Width over height of the die; the core lies inside it at the margin.
 export ASPECT_RATIO := 1.5
 export CORE_MARGIN := 2.16
 export LINE_BUFFER_STACK_HEIGHT := 176
@@ -118,7 +119,6 @@ export SCAN_SPREAD := 5
 export SKEW_LIMIT_PCT := 10
 export SLVT_CEILING := 35
 export RVT_FLOOR := 30
-export CORE_ASPECT_TOLERANCE := 2
 export TOP_SIGNAL_LAYER := M7
 
 # Idle power

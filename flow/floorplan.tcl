@@ -43,14 +43,18 @@ foreach unit [lsort [dict keys $unit_cells]] {
 puts $report [format "%-28s %8d %10.1f" total [tcl::mathop::+ {*}[dict values $unit_cells]] $cell_area]
 close $report
 
-# Core at the starting utilization and aspect ratio, in whole rows and sites
+# Die at the aspect ratio, in whole rows and sites, with the core inside it at the margin
+# The core takes the starting utilization, so the die height h solves (ratio h - 2 margin)(h - 2 margin) = core area.
 set site [[$db findMaster $::env(TAP_CELL)] getSite]
 set site_width [expr {[$site getWidth] / double($micron)}]
 set row_height [expr {[$site getHeight] / double($micron)}]
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_height [expr {ceil(sqrt($core_area / $::env(ASPECT_RATIO)) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_height * $::env(ASPECT_RATIO) / $site_width) * $site_width}]
+set ratio $::env(ASPECT_RATIO)
 set margin $::env(CORE_MARGIN)
+set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
+set die_height [expr {(($ratio + 1) * 2 * $margin + sqrt(pow(($ratio - 1) * 2 * $margin, 2) + 4 * $ratio * $core_area)) / (2 * $ratio)}]
+set core_height [expr {ceil(($die_height - 2 * $margin) / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $margin}]
+set core_width [expr {round(($ratio * $die_height - 2 * $margin) / $site_width) * $site_width}]
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

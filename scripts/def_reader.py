@@ -57,6 +57,20 @@ def header(path):
     return units, die, [(x0, y0, x1, y1 + height) for x0, y0, x1, y1 in rows]
 
 
+def site_width(path):
+    """Step of the first row, the width of one site."""
+    with open(path) as source:
+        for line in source:
+            if line.startswith("ROW "):
+                words = line.split()
+                if len(words) < 12 or words[10] != "STEP":
+                    raise ParseError(f"{path}: unparsed row: {line.strip()[:80]}")
+                return int(words[11])
+            if line.startswith("COMPONENTS"):
+                break
+    raise ParseError(f"{path}: no rows")
+
+
 def components(path):
     """Each component as (name, master, x, y, orientation)."""
     result = []

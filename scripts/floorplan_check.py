@@ -1,4 +1,4 @@
-"""Floorplan of a DEF against the plan: pin edges, macro orientation and halos, routing layers, core aspect."""
+"""Floorplan of a DEF against the plan: pin edges, macro orientation and halos, routing layers, die aspect."""
 import argparse
 import fnmatch
 import sys
@@ -8,8 +8,7 @@ import def_reader
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("--halo", type=float, required=True, help="um kept free of rows and cells around each macro")
-parser.add_argument("--aspect", type=float, required=True)
-parser.add_argument("--aspect-tolerance", type=float, required=True, help="percent")
+parser.add_argument("--aspect", type=float, required=True, help="die width over height")
 parser.add_argument("--top-layer", required=True)
 arguments = parser.parse_args()
 
@@ -88,15 +87,21 @@ for name, connections, layers in nets:
     if unknown:
         faults.append(f"net {name} on unknown layers {unknown}")
 
-# Core aspect ratio
+# Die aspect ratio, to within one site in width and one row in height
+site_width = def_reader.site_width(arguments.def_file) / units
+row_height = min(r[3] - r[1] for r in rows) / units
+die_width = (die[2] - die[0]) / units
+die_height = (die[3] - die[1]) / units
 core_width = (max(r[2] for r in rows) - min(r[0] for r in rows)) / units
 core_height = (max(r[3] for r in rows) - min(r[1] for r in rows)) / units
-aspect = core_width / core_height
-if abs(aspect / arguments.aspect - 1) * 100 > arguments.aspect_tolerance:
-    faults.append(f"core aspect {aspect:.3f}, planned {arguments.aspect} within {arguments.aspect_tolerance} %")
+aspect = die_width / die_height
+if abs(die_width - arguments.aspect * die_height) > site_width + arguments.aspect * row_height:
+    faults.append(f"die {die_width:.3f} x {die_height:.3f} um, aspect {aspect:.4f}, planned {arguments.aspect}"
+                  f" within one site ({site_width:.3f} um) and one row ({row_height:.3f} um)")
 
 routed = sum(1 for _, _, layers in nets if layers)
-print(f"pins {len(ports)}, macros {len(blocks)}, routed nets {routed}, core {core_width:.3f} x {core_height:.3f} um, aspect {aspect:.3f}")
+print(f"pins {len(ports)}, macros {len(blocks)}, routed nets {routed}, die {die_width:.3f} x {die_height:.3f} um, "
+      f"aspect {aspect:.4f}, core {core_width:.3f} x {core_height:.3f} um")
 for fault in faults[:20]:
     print(f"  {fault}")
 if faults:

@@ -35,10 +35,39 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+# The extractor fills the database, not the timer, so its result goes to the timer through a SPEF.
 if {$routed} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file rootname $def_file]_skew.spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
+}
+
+# Every clock net must carry wire parasitics, or the insertion delays leave out the wires.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set unannotated {}
+foreach line [lrange [split [sta::redirect_string_end] \n] 1 end] {
+  if {[string trim $line] ne ""} {
+    dict set unannotated [string trim $line] 1
+  }
+}
+set checked {}
+foreach clock [all_clocks] {
+  foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+    set net [get_nets -of_objects $pin]
+    if {[dict exists $checked [get_full_name $net]]} {
+      continue
+    }
+    dict set checked [get_full_name $net] 1
+    foreach driver [concat [get_pins -quiet -of_objects $net -filter "direction==output"] [get_ports -quiet -of_objects $net]] {
+      if {[dict exists $unannotated [get_full_name $driver]]} {
+        fail "no wire parasitics on [get_full_name $net], driven by [get_full_name $driver]"
+      }
+    }
+  }
 }
 
 set failed 0

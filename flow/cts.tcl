@@ -168,6 +168,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_corners cts
+report_branches cts
 
 write_db $::env(RESULT_DIR)/6_cts.odb
 write_def $::env(RESULT_DIR)/cts.def

@@ -33,5 +33,6 @@ close $report
 # Timing on extracted parasitics
 extract_parasitics -for_timing -ext_model_file $rules
 report_corners drt
+report_branches drt
 
 write_db $::env(RESULT_DIR)/8_route.odb

@@ -42,6 +42,7 @@ global_route -end_incremental -congestion_report_file $congestion -allow_congest
 
 estimate_parasitics -global_routing
 report_corners grt
+report_branches grt
 
 write_db $::env(RESULT_DIR)/7_grt.odb
 write_guides $::env(RESULT_DIR)/route.guide

@@ -422,4 +422,5 @@ if {![timing_met]} {
 }
 
 report_corners recover
+report_branches recover
 write_db $::env(RESULT_DIR)/8_recover.odb

@@ -62,14 +62,14 @@ pdn: scan
 
 place: pdn
 	$(call stage,place,flow/setup.tcl flow/rc.tcl flow/place.tcl flow/stitch.tcl $(FUNC_SDC) $(BUILD)/4_pdn.odb, \
-	  $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(MACRO_CHANNEL_BLOCKAGE) $(PORT_BUFFER_CELL) $(LAYOUT_DONT_USE_CELLS) $(PLACE_DONT_USE_CELLS) $(LOCKUP_CELL) $(SCAN_RING_CHAIN), \
+	  $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(MACRO_CHANNEL_BLOCKAGE) $(PORT_BUFFER_CELL) $(LAYOUT_DONT_USE_CELLS) $(PLACE_DONT_USE_CELLS) $(LOCKUP_CELL) $(SCAN_RING_CHAIN) $(CTS_SINK_CLUSTER_SIZE), \
 	  $(call run_layout,flow/place.tcl), \
 	  $(BUILD)/5_place.odb $(BUILD)/placed.def $(REPORT_DIR)/scan_chains.rpt)
 
 cts: place
 	$(call stage,cts,flow/setup.tcl flow/rc.tcl flow/timing.tcl flow/cts.tcl $(FUNC_SDC) $(BUILD)/5_place.odb, \
 	  $(TIMING_CORNERS) $(FAST_LIB_FILES) $(ROOT_GATE_PATTERN) $(CLOCK_WIRE_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) \
-	  $(CTS_SINK_CLUSTER_SIZE) $(CTS_SINK_CLUSTER_DIAMETER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LAYOUT_DONT_USE_CELLS), \
+	  $(CTS_SINK_CLUSTER_SIZE) $(CTS_SINK_CLUSTER_DIAMETER) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_SPACING) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LAYOUT_DONT_USE_CELLS), \
 	  CORNERS="$(TIMING_CORNERS)" $(call run_layout,flow/cts.tcl), \
 	  $(BUILD)/6_cts.odb $(BUILD)/cts.def)
 

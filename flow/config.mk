@@ -77,6 +77,10 @@ export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_MAX_SKEW := 30
 export CTS_SINK_CLUSTER_SIZE := 24
 export CTS_SINK_CLUSTER_DIAMETER := 30
+# SRAM clock pins are clocked this much ahead of the registers' mean insertion delay, in ps.
+export SRAM_CLOCK_LEAD := 20
+# Longest wire of an SRAM's clock chain, in um
+export SRAM_CLOCK_SPACING := 50
 # Repair keeps this much slack in hand at both corners, in ps.
 export SETUP_MARGIN := 5
 export HOLD_MARGIN := 10

@@ -87,8 +87,7 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_size $::env(CTS_SINK_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_SINK_CLUSTER_DIAMETER)
 
-# Each SRAM clock pin gets a buffer of its own, fed by the net above the nearest leaf of its own branch,
-# so the macro is clocked at the depth of the registers around it. Gated leaves are never used.
+# Leaf buffers of a branch, to find the tree net nearest each SRAM. Gated leaves are never used.
 proc leaf_buffers {net} {
   set leaves {}
   set queue [list $net]
@@ -117,8 +116,58 @@ proc leaf_buffers {net} {
   }
   return $leaves
 }
-set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
-set report [open $::env(REPORT_DIR)/sram_clocks.rpt w]
+
+# Each SRAM clock pin gets a chain of buffers from a net of its own branch: the first beside the load of that
+# net that lies nearest the macro, the others on the way to the pin, one every SRAM_CLOCK_SPACING microns.
+# The long wire to a macro then hangs on its own chain and does not slow the registers on the tree net.
+proc nearest_load {net pin_x pin_y} {
+  set best_distance Inf
+  set location ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match sram_clock_buffer_* [[$iterm getInst] getName]]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set location [list $x $y]
+    }
+  }
+  return $location
+}
+proc build_chain {index tap iterm} {
+  global chains
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 1]]
+  $iterm disconnect
+  if {[info exists chains($index)]} {
+    foreach buffer [lindex $chains($index) 1] {
+      set output [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [nearest_load $tap $pin_x $pin_y] tap_x tap_y
+  set distance [expr {(abs($pin_x - $tap_x) + abs($pin_y - $tap_y)) / double($micron)}]
+  set count [expr {max(1, int(ceil($distance / $::env(SRAM_CLOCK_SPACING))))}]
+  set net $tap
+  set buffers {}
+  for {set k 0} {$k < $count} {incr k} {
+    set buffer [odb::dbInst_create $block $master sram_clock_buffer_${index}_$k]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block sram_clock_${index}_$k]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($tap_x + ($pin_x - $tap_x) * $k / double($count))}] \
+      [expr {int($tap_y + ($pin_y - $tap_y) * $k / double($count))}]
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+  }
+  $iterm connect $net
+  set chains($index) [list $tap $buffers]
+}
 set leaf_cache {}
 set index 0
 foreach {iterm net} $sram_clocks {
@@ -136,22 +185,98 @@ foreach {iterm net} $sram_clocks {
       set best_distance $distance
     }
   }
-  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
-  [$buffer findITerm A] connect $parent
-  set branch [odb::dbNet_create $block sram_clock_$index]
-  [$buffer findITerm Y] connect $branch
-  $iterm connect $branch
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  puts $report [format "%-50s %-30s %8.1f um" [[$iterm getInst] getName] [$parent getName] [expr {$best_distance / double($micron)}]]
+  build_chain $index $parent $iterm
+  lappend sram_pins $index $iterm
   incr index
 }
-close $report
 detailed_placement
+
+# The SRAMs are clocked ahead of the registers by SRAM_CLOCK_LEAD. That gives their input paths hold slack
+# and their read paths setup slack, where an SRAM clocked at leaf depth was about 50 ps late.
+# A chain whose macro is late starts one level higher in the tree, until the root buffer's net.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+proc register_mean_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+proc upper_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[string match BUF* [[$driver getMaster] getName]] && ![string match clkbuf_0_* [$driver getName]]} {
+        return [[$driver findITerm A] getNet]
+      }
+    }
+  }
+  return ""
+}
+proc sram_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+# A climb can overshoot by a whole level, so each macro then takes the tap, of those tried, that is nearest
+# the target without being later than the registers' mean.
+set lead $::env(SRAM_CLOCK_LEAD)
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set mean [register_mean_arrival]
+  set target [expr {$mean - $lead}]
+  set moved 0
+  foreach {index iterm} $sram_pins {
+    set arrival [sram_arrival $iterm]
+    lappend tried($index) [list [lindex $chains($index) 0] $arrival]
+    if {$arrival <= $target} {
+      continue
+    }
+    set upper [upper_net [lindex $chains($index) 0]]
+    if {$upper ne ""} {
+      build_chain $index $upper $iterm
+      incr moved
+    }
+  }
+  if {$moved == 0} {
+    break
+  }
+  detailed_placement
+}
+set moved 0
+foreach {index iterm} $sram_pins {
+  set best ""
+  set best_distance Inf
+  foreach entry $tried($index) {
+    lassign $entry tap arrival
+    if {$arrival <= $mean && abs($arrival - $target) < $best_distance} {
+      set best $tap
+      set best_distance [expr {abs($arrival - $target)}]
+    }
+  }
+  if {$best ne "" && $best ne [lindex $chains($index) 0]} {
+    build_chain $index $best $iterm
+    incr moved
+  }
+}
+if {$moved > 0} {
+  detailed_placement
+}
+estimate_parasitics -placement
+set report [open $::env(REPORT_DIR)/sram_clocks.rpt w]
+puts $report [format "register mean arrival %.1f ps, SRAM target %.1f ps" [register_mean_arrival] $target]
+foreach {index iterm} $sram_pins {
+  lassign $chains($index) tap buffers
+  puts $report [format "%-50s %-30s %2d buffers %8.1f ps" [[$iterm getInst] getName] [$tap getName] [llength $buffers] \
+    [sram_arrival $iterm]]
+}
+close $report
 
 # Timing against the built tree
 # Port delays follow the tree only when the constraints are read again with the tree in place.
-set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
 estimate_parasitics -placement

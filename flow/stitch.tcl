@@ -7,18 +7,51 @@ if {$chain_count == 0 || $chain_count != [llength [get_ports scan_out*]]} {
   error "scan ports: [llength [get_ports scan_in*]] inputs, [llength [get_ports scan_out*]] outputs"
 }
 
-# Scan flip-flops by clock, with their centres in microns
+# Scan flip-flops by clock, with their centres in microns and the group that they share a clock net with.
+# Neighbours in a chain on one clock net see almost no skew, so their shift paths need no hold buffers.
+# A net with more sinks than a leaf of the tree takes is split by the tree builder, so its flops are groups of one.
 proc scan_flops {clock} {
   set found {}
+  set members {}
   foreach cell [all_registers -clock $clock -edge_triggered] {
     set inst [sta::sta_to_db_inst $cell]
     if {[string match SDF* [[$inst getMaster] getName]]} {
       set box [$inst getBBox]
-      lappend found [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+      set net [[[$inst findITerm CLK] getNet] getName]
+      lappend found [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] $net]
+      dict incr members $net
     }
   }
-  return $found
+  set sums {}
+  foreach flop $found {
+    lassign $flop inst x y net
+    if {[dict get $members $net] > $::env(CTS_SINK_CLUSTER_SIZE)} {
+      continue
+    }
+    lassign [expr {[dict exists $sums $net] ? [dict get $sums $net] : {0 0}}] sum_x sum_y
+    dict set sums $net [list [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+  }
+  set flops {}
+  foreach flop $found {
+    lassign $flop inst x y net
+    if {[dict exists $sums $net]} {
+      set count [dict get $members $net]
+      lassign [dict get $sums $net] sum_x sum_y
+      lappend flops [list $inst $x $y $net [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    } else {
+      lappend flops [list $inst $x $y [$inst getName] $x $y]
+    }
+  }
+  return $flops
 }
+
+# Flops sorted by their group's centre, the members of a group kept together and ordered by the key given
+proc sort_by_group {flops group_index own_index {direction -increasing}} {
+  set flops [lsort -real $direction -index $own_index $flops]
+  set flops [lsort -dictionary -index 3 $flops]
+  return [lsort -real $direction -index $group_index $flops]
+}
+
 set core_flops [scan_flops clk]
 set ring_flops [scan_flops ring_clk]
 set total [expr {[llength $core_flops] + [llength $ring_flops]}]
@@ -51,21 +84,23 @@ for {set i 0} {$i < $chain_count} {incr i} {
   lappend sizes [expr {($i + 1) * $total / $chain_count - $i * $total / $chain_count}]
 }
 
-# The core flops are cut into vertical strips of equal count, west to east, so chain i lies left of chain i + 1.
+# The core flops are cut into vertical strips of equal count, west to east by their group's centre, so chain i
+# lies left of chain i + 1.
 # The ring flops end one chain behind a lockup latch. The constraints time that chain's scan output against
 # ring_clk, so its number is a setting and not found from the ring flops' place.
-set core_by_x [lsort -real -index 1 $core_flops]
+set core_by_x [sort_by_group $core_flops 4 1]
 set ring_chain $::env(SCAN_RING_CHAIN)
 lset sizes $ring_chain [expr {[lindex $sizes $ring_chain] - [llength $ring_flops]}]
 
-# Each strip runs north in its west half and back south in its east half, so both ends of a chain lie near the scan pins.
+# Each strip runs north in its west half and back south in its east half, group by group, so both ends of a chain
+# lie near the scan pins.
 set chains {}
 set start 0
 foreach size $sizes {
-  set strip [lsort -real -index 1 [lrange $core_by_x $start [expr {$start + $size - 1}]]]
+  set strip [lrange $core_by_x $start [expr {$start + $size - 1}]]
   set half [expr {$size / 2}]
-  set north [lsort -real -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-  set south [lsort -real -decreasing -index 2 [lrange $strip $half end]]
+  set north [sort_by_group [lrange $strip 0 [expr {$half - 1}]] 5 2]
+  set south [sort_by_group [lrange $strip $half end] 5 2 -decreasing]
   lappend chains [lmap flop [concat $north $south] {lindex $flop 0}]
   set start [expr {$start + $size}]
 }

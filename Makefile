@@ -309,3 +309,13 @@ idle-power:
 	  --run load:$(IDLE_POWER_DIR)/rtl_load.log:$(IDLE_POWER_DIR)/gate_load.log:$(IDLE_POWER_DIR)/load.saif \
 	  | tee $(IDLE_POWER_DIR)/idle_power.txt; \
 	exit $${PIPESTATUS[0]}
+
+# Vt shares, leakage at TT and SS, slack in both modes and slew pins, before and after leakage recovery
+.PHONY: recovery-record
+recovery-record: recover
+	@for stage in route recover; do \
+	  CORNERS="$(TIMING_CORNERS)" RECORD_DB=$(BUILD)/8_$$stage.odb RECORD_REPORT=$(REPORT_DIR)/recovery_$$stage.rpt \
+	    TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" $(call run_layout,scripts/recovery_record.tcl) \
+	    > $(BUILD)/logs/recovery_$$stage.log 2>&1 || { echo "recovery record of $$stage failed, see $(BUILD)/logs/recovery_$$stage.log"; exit 1; }; \
+	  cat $(REPORT_DIR)/recovery_$$stage.rpt; \
+	done

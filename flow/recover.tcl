@@ -260,6 +260,7 @@ proc timing_met {} {
 proc recovery_round {cells guard} {
   global estimate ratio frozen
   set candidates {}
+  set refused 0.0
   foreach inst $cells {
     set name [get_full_name $inst]
     if {[info exists frozen($name)]} {
@@ -278,6 +279,8 @@ proc recovery_round {cells guard} {
     }
     if {[cell_slack $inst] - $guard >= 2.0 * $increase} {
       lappend candidates [list $inst $master $target $increase [expr {$saving / $increase}]]
+    } else {
+      set refused [expr {max($refused, $saving / $increase)}]
     }
   }
 
@@ -374,7 +377,17 @@ proc recovery_round {cells guard} {
     }
     puts "recovery: round undone, margins not met"
   }
-  return [list [dict size $swapped] $reverted]
+
+  # Leakage saved per ps of the weakest swap kept, and of the best one moved back or never tried
+  set weakest_kept Inf
+  dict for {name entry} $swapped {
+    if {[info exists frozen($name)]} {
+      set refused [expr {max($refused, [lindex $entry 3])}]
+    } else {
+      set weakest_kept [expr {min($weakest_kept, [lindex $entry 3])}]
+    }
+  }
+  return [list [dict size $swapped] $reverted $weakest_kept $refused]
 }
 
 set ::slew_violators_before [llength [slew_violators]]
@@ -398,11 +411,15 @@ foreach inst $movable {
 }
 
 set log [open $::env(REPORT_DIR)/recover.rpt w]
-puts $log [format "%-7s %7s %7s %7s" round tried undone kept]
+# Leakage at TT saved per ps of delay added (nW per ps): the weakest swap kept, and the best refused,
+# whether moved back or held by its slack
+puts $log [format "%-7s %7s %7s %7s %12s %12s" round tried undone kept "weakest kept" "best refused"]
 foreach {label cells guard} [list rest $other_cells $::setup_margin keep $keep_cells [expr {$::setup_margin + $keep_guard}]] {
   for {set round 1} {$round <= $::env(RECOVERY_ROUNDS)} {incr round} {
-    lassign [recovery_round $cells $guard] tried undone
-    puts $log [format "%-7s %7d %7d %7d" "$label$round" $tried $undone [expr {$tried - $undone}]]
+    lassign [recovery_round $cells $guard] tried undone weakest refused
+    set weakest [expr {$weakest eq "Inf" ? "-" : [format %.3g [expr {$weakest * 1e-3}]]}]
+    puts $log [format "%-7s %7d %7d %7d %12s %12.3g" "$label$round" $tried $undone [expr {$tried - $undone}] \
+      $weakest [expr {$refused * 1e-3}]]
     flush $log
     if {$tried - $undone < $::env(RECOVERY_MIN_SWAPS)} {
       break

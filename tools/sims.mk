@@ -3,8 +3,8 @@
 SIMULATOR := poppy
 SIM_THREADS := 4
 
-# $(1) file list, $(2) top module, $(3) plusargs. Four states, registers start unknown.
-run_simulation = $(SIMULATOR) sim -f $(1) --top $(2) --threads $(SIM_THREADS) $(3)
+# $(1) file list, $(2) top modules, $(3) plusargs. Four states, registers start unknown.
+run_simulation = $(SIMULATOR) sim -f $(1) $(foreach top,$(2),--top $(top)) --threads $(SIM_THREADS) $(3)
 
 # Netlists run without the cell models' timing checks, whose delayed nets stay undriven otherwise
 run_gate_simulation = $(SIMULATOR) sim -f $(1) --top $(2) --threads $(SIM_THREADS) -nospecify $(3)

@@ -205,6 +205,25 @@ xprop-sim:
 	@grep -E '^(control|checked|XPROP)' $(XPROP_SIM_DIR)/run.log || tail -n 20 $(XPROP_SIM_DIR)/run.log
 	@grep -q '^exit 0$$' $(XPROP_SIM_DIR)/run.log && grep -q '^XPROP PASS' $(XPROP_SIM_DIR)/run.log
 
+# Runs of the bench outside the sign-off list: the root gates watched through the idle run, and the
+# template event queue held full while rows compute
+BENCH_EXTRA_DIR ?= build/bench_extra
+.PHONY: bench-extra
+bench-extra:
+	@mkdir -p $(BENCH_EXTRA_DIR)
+	@for file in $(RTL_FILES) tb/models/*.sv $(IDLE_POWER_BENCH) tb/tcd_gate_check.sv; do echo $$file; done \
+	  > $(BENCH_EXTRA_DIR)/files.f
+	@status=0; \
+	for run in idle:"+test=idle +gate_check" queue:"+test=queue"; do \
+	  name=$${run%%:*}; log=$(BENCH_EXTRA_DIR)/$$name.log; \
+	  $(call run_simulation,$(BENCH_EXTRA_DIR)/files.f,tcd_tb tcd_gate_check,$${run#*:}) > $$log 2>&1; \
+	  echo "exit $$?" >> $$log; \
+	  grep -E '^tcd_gate_check: [0-9]+ idle cycles' $$log; \
+	  if grep -q '^exit 0$$' $$log && ! grep -q 'BENCH FAIL' $$log && grep -q '^BENCH PASS' $$log; then \
+	    echo "$$name PASS"; else echo "$$name FAIL, see $$log"; status=1; fi; \
+	done; \
+	exit $$status
+
 # Every level from RTL to GDS, the project's own checks and the whole sign-off run
 SIGNOFF_OUT ?= build/signoff/tcd
 .PHONY: signoff
@@ -277,7 +296,7 @@ idle-power:
 	  test -s $$file || fail "missing $$file"; \
 	done; \
 	rm -f $(IDLE_POWER_DIR)/*.log $(IDLE_POWER_DIR)/*.saif $(IDLE_POWER_DIR)/*.rpt; \
-	for file in $(RTL_FILES) tb/models/*.sv $(IDLE_POWER_BENCH); do echo $$file; done > $(IDLE_POWER_DIR)/rtl.f; \
+	for file in $(RTL_FILES) tb/models/*.sv $(IDLE_POWER_BENCH) tb/tcd_gate_check.sv; do echo $$file; done > $(IDLE_POWER_DIR)/rtl.f; \
 	scripts/sim_cells.sh $(CELL_MODEL_DIR) $(IDLE_POWER_DIR)/cells > $(IDLE_POWER_DIR)/gate.f || fail "no cell models"; \
 	for file in tb/models/fakeram_*.sv $(IDLE_POWER_NETLIST) $(IDLE_POWER_BENCH) tb/tcd_activity.sv; do \
 	  echo $$file; \
@@ -285,7 +304,7 @@ idle-power:
 	for run in idle:idle load:workload; do \
 	  window=$${run%%:*}; test=$${run#*:}; \
 	  rtl_log=$(IDLE_POWER_DIR)/rtl_$$window.log; gate_log=$(IDLE_POWER_DIR)/gate_$$window.log; \
-	  $(call run_simulation,$(IDLE_POWER_DIR)/rtl.f,tcd_tb,+test=$$test) > $$rtl_log 2>&1; \
+	  $(call run_simulation,$(IDLE_POWER_DIR)/rtl.f,tcd_tb tcd_gate_check,+test=$$test +gate_check) > $$rtl_log 2>&1; \
 	  echo "exit $$?" >> $$rtl_log; \
 	  span=$$($(CHECK_PYTHON) scripts/idle_power.py window $$rtl_log $$window) || { echo "$$span"; exit 1; }; \
 	  set -- $$span; start=$$1; end=$$2; \

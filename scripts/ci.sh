@@ -26,6 +26,7 @@ step() {
 }
 
 step model_check make model-check
+step bench_extra make bench-extra
 step function signoff run signoff/tcd.toml --only lock,design,bench,coverage,mutants --out "$out/function"
 step flow make all
 step early make early EARLY_OUT="$out/early"

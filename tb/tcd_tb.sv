@@ -118,6 +118,17 @@ module tcd_tb;
   int errors = 0;
   bit checks_on = 1'b0;
 
+  // Spans in which every root clock gate must stay closed, and the ring accesses among them.
+  // In RTL runs a second top, tcd_gate_check, watches the gates during these spans.
+  bit gate_quiet = 1'b0;
+  bit ring_active = 1'b0;
+  bit gate_check_loaded = 1'b0;
+  longint gate_quiet_cycles = 0;
+
+  always @(posedge clk)
+    if (gate_quiet)
+      gate_quiet_cycles++;
+
   // Expected results
 
   function automatic void fail(string message);
@@ -159,6 +170,8 @@ module tcd_tb;
   bit template_enable = 1'b1;
   bit template_flush = 1'b0;
   longint template_beats_taken = 0;
+  bit template_log = 1'b0;
+  longint template_taken_cycle[$];
 
   int det_ready_percent = 100;
   bit det_stall = 1'b0;
@@ -225,6 +238,8 @@ module tcd_tb;
       if (stim.template_queue.size() > 0)
         void'(stim.template_queue.pop_front());
       template_beats_taken++;
+      if (template_log)
+        template_taken_cycle.push_back(cycle);
     end
     if (tmpl_tvalid && !taken)
       return;
@@ -453,9 +468,11 @@ module tcd_tb;
     forever begin
       wait (ring_request.posted != ring_answers);
       ring_packets.delete();
+      ring_active = 1'b1;
       ring_send(ring_header(1'b0, ring_request.write, 0, 0, ring_request.address),
                 ring_request.data, ring_request.now);
       ring_receive(packet, received);
+      ring_active = 1'b0;
       ring_check(packet, received);
       ring_answers++;
       -> ring_done;
@@ -760,24 +777,20 @@ module tcd_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
-  // idle: configured, clocks running, no stream
+  // idle: one row of traffic, the drained block with clocks running and no stream, a ring
+  // write, then the first beat after the long idle
   //--------------------------------------------------------------------------------------------
-  task automatic test_idle();
-    int idle_cycles;
-    start_watchdog(200000.0);
-    stim.weights_random(0, stim.template_rows - 1);
-    for (int t = 0; t < stim.template_rows; t++)
-      program_template(t, 0, 8, 2000);
-    configure(1, 12, stim.template_rows);
-    reg_expect(ADDR_STATUS, 32'h0, 32'h3, "STATUS while idle");
-    reg_expect(ADDR_COMMIT, 32'h1, 32'h1, "COMMIT armed");
-    reg_expect(ADDR_ACTIVE, active_word(0, RESET_HEIGHT, stim.max_templates), 32'h1_FFFF,
-               "ACTIVE before any frame");
+  // Only the threshold and shift are written, the biases keep their reset value of 0
+  task automatic program_score(int t, int shift, int threshold);
+    reg_write(ADDR_SCORE + 2 * t, ((shift & 15) << 16) | (threshold & 32'hFFFF));
+    stim.bias_store[t] = 0;
+    stim.shift_store[t] = shift;
+    stim.threshold_store[t] = threshold;
+    stim.model.set_param(t, 0, shift, threshold);
+  endtask
 
-    idle_cycles = 6000;
-    repeat (20) @(posedge clk);
-    $display("FIGURE idle_start_ns %0d", longint'($realtime));
-    for (int i = 0; i < idle_cycles; i++) begin
+  task automatic idle_ports_check(int cycles);
+    for (int i = 0; i < cycles; i++) begin
       @(negedge clk);
       if (det_tvalid !== 1'b0)
         fail("det_tvalid while idle");
@@ -786,7 +799,83 @@ module tcd_tb;
       if (feat_tready !== 1'b1)
         fail("feat_tready low while idle");
     end
+  endtask
+
+  // Ring time in which the configuration, and the reads after the traffic, are done
+  localparam real TRAFFIC_START_NS = 1000.0;
+  localparam real IDLE_DELAY_NS = 400.0;
+
+  // Waits for a clk cycle that must still lie ahead
+  task automatic wait_cycle(longint target, string what);
+    if (cycle >= target)
+      fail($sformatf("%s: cycle %0d already passed", what, target));
+    while (cycle < target)
+      @(posedge clk);
+  endtask
+
+  task automatic test_idle();
+    int count;
+    int threshold;
+    longint traffic_start;
+    real traffic_start_ns;
+    real half_row_ns;
+    count = stim.template_rows;
+    half_row_ns = 15.0 * 576.0 * clk_period_ns;
+    start_watchdog(half_row_ns * 2.0 * 3.0 + 200000.0);
+
+    // Configuration for one group, so that a half-scale row is the shortest computed row
+    stim.weights_random(0, count - 1);
+    stim.load_weights();
+    for (int t = 0; t < count; t++)
+      program_score(t, 8, stim.threshold_for(t, 0, 8, 1.5));
+    configure(1, 12, count);
+
+    // Traffic: a stub frame that commits the set, then one half-scale row. A ring access
+    // crosses between the asynchronous clocks, and its length can differ by a ring_clk cycle
+    // between the RTL and the netlist, so the traffic and the window start at fixed cycles.
+    wait_cycle(longint'(TRAFFIC_START_NS / clk_period_ns), "traffic start");
+    traffic_start = cycle;
+    traffic_start_ns = $realtime;
+    stim.push_stub_frame();
+    stim.features_random(6, 10);
+    stim.push_frame(1, 6, count);
+    wait_detections(half_row_ns * 3.0 + 20000.0, "row before the idle window");
+    $display("tcd_tb: traffic from the first beat to the last detection: %0d cycles, %0.0f ns",
+             row_end_cycle[$] - traffic_start, $realtime - traffic_start_ns);
+    wait_not_busy(20000.0);
+    check_counters();
+
+    // Idle window for power, every root gate closed
+    wait_cycle(row_end_cycle[$] + longint'(IDLE_DELAY_NS / clk_period_ns), "idle window start");
+    gate_quiet = 1'b1;
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    $display("tcd_tb: idle window of 6000 cycles from cycle %0d", cycle);
+    idle_ports_check(6000);
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
+
+    // Ring write while idle: a new threshold for template 0, used by the next row. Only the
+    // parameter table's gate may open, and only while the access is in flight.
+    threshold = stim.threshold_store[0] - 200;
+    program_score(0, 8, threshold);
+    if (ring_latency > 10)
+      fail($sformatf("ring write while idle answered after %0d ring_clk cycles", ring_latency));
+    reg_expect(ADDR_SCORE, (8 << 16) | (threshold & 32'hFFFF), 32'h000F_FFFF,
+               "SCORE[0] written while idle");
+    reg_expect(ADDR_STATUS, 32'h2, 32'h3, "STATUS while idle");
+    idle_ports_check(200);
+    gate_quiet = 1'b0;
+    $display("tcd_tb: root gates checked closed for %0d idle cycles", gate_quiet_cycles);
+    if ($test$plusargs("gate_check") && (!gate_check_loaded || gate_quiet_cycles < 6000))
+      fail("gate check asked for, but its checker did not run beside the bench");
+
+    // First beat after the long idle, taken in the cycle in which it is offered
+    stim.features_random(6, 10);
+    stim.push_frame(1, 6, count);
+    @(negedge clk);
+    if (feat_tvalid !== 1'b1 || feat_tready !== 1'b1)
+      fail("first feature beat after the idle window not taken at once");
+    wait_detections(half_row_ns * 3.0 + 20000.0, "row after the idle window");
+    quiet_check(1000);
     check_counters();
   endtask
 
@@ -1763,6 +1852,99 @@ module tcd_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // queue: template events held back while the array computes, two in the event queue at once
+  //--------------------------------------------------------------------------------------------
+  // Set of one row with its own random weights, cut after keep beats, then the model's row
+  function automatic void queue_row(int y, int count, int keep, bit mark_last, int groups_done);
+    int first;
+    stim.weights_random(0, count - 1);
+    stim.load_weights();
+    stim.expect_row(y, 1, count, groups_done);
+    first = stim.template_queue.size();
+    stim.push_template_set(count);
+    while (stim.template_queue.size() > first + keep)
+      void'(stim.template_queue.pop_back());
+    if (mark_last)
+      stim.template_queue.push_back({64'h0, 1'b1, 1'b1});
+  endfunction
+
+  // A group of the running row cannot be done before its passes are, so no bank is free for the
+  // next group until then
+  function automatic longint passes_end(longint last_beat);
+    return template_taken_cycle[last_beat] + 15 * 576;
+  endfunction
+
+  task automatic test_queue();
+    int count;
+    int group;
+    longint marked;
+    longint held;
+    real half_row_ns;
+    count = 2 * stim.template_rows;
+    group = 72 * stim.template_rows;
+    half_row_ns = 15.0 * 576.0 * clk_period_ns;
+    start_watchdog(half_row_ns * 8.0 * 3.0 + 200000.0);
+    template_log = 1'b1;
+
+    stim.weights_random(0, count - 1);
+    for (int t = 0; t < count; t++)
+      program_score(t, 8, stim.threshold_for(t, 0, 8, 2.0));
+    configure(1, 14, count);
+    stim.push_stub_frame();
+
+    // Frame 1. Row 0 fails in group 1 on a set mark with tlast, while its group 0 is computed.
+    // Row 1 takes the next set, which a set mark cuts in group 0, and that mark starts the set
+    // of frame 2's row 0 before any row is granted for it. Two aborts then wait in the queue.
+    stim.features_random(7, 10);
+    stim.load_features(7, HALF_WIDTH);
+    queue_row(0, count, group + 300, 1'b1, 1);
+    queue_row(1, count, 100, 1'b0, 0);
+    stim.build_frame(1, 0, 7);
+    stim.push_frame_beats();
+    stim.expected_tmpl_errors += 2;
+    marked = group + 401;
+
+    // Frame 2, streamed later. Row 0 fails in group 1 while its group 0 is computed, and row 1's
+    // group 0 is written behind that abort, so a group and an abort wait in the queue.
+    stim.features_random(7, 10);
+    stim.load_features(7, HALF_WIDTH);
+    queue_row(0, count, group + 200, 1'b1, 1);
+    queue_row(1, count, 2 * group, 1'b0, 2);
+    stim.build_frame(1, 0, 7);
+    stim.expected_tmpl_errors += 1;
+
+    // Frame 1 out. No row is pending for the marked set, so no beat after its mark is taken.
+    while (rows_done < 2)
+      #(16.0 * clk_period_ns);
+    held = marked + 1;
+    if (template_beats_taken != held)
+      fail($sformatf("frame 1: %0d template beats taken, expected %0d", template_beats_taken, held));
+    else if (template_taken_cycle[marked] >= passes_end(group - 1))
+      fail("frame 1: the second abort came after row 0's passes; the test lost its overlap");
+    repeat (2000) @(negedge clk);
+    if (template_beats_taken != held || tmpl_tvalid !== 1'b1)
+      fail($sformatf("frame 1: %0d template beats taken with no row pending, %0d expected",
+                     template_beats_taken, held));
+    stim.push_frame_beats();
+
+    // Frame 2 out. Row 1's group 1 needs the bank of row 0's group 0.
+    wait_detections(half_row_ns * 6.0 * 3.0, "queue rows");
+    if (template_beats_taken != marked + 3 * group + 201)
+      fail($sformatf("frame 2: %0d template beats taken in all, expected %0d",
+                     template_beats_taken, marked + 3 * group + 201));
+    else begin
+      if (template_taken_cycle[marked + 2 * group + 200] >= passes_end(marked + group - 1))
+        fail("frame 2: row 1's group 0 came after row 0's passes; the test lost its overlap");
+      if (template_taken_cycle[marked + 2 * group + 201] < passes_end(marked + group - 1))
+        fail($sformatf("frame 2: row 1's group 1 taken in cycle %0d, before row 0's passes end in %0d",
+                       template_taken_cycle[marked + 2 * group + 201],
+                       passes_end(marked + group - 1)));
+    end
+    quiet_check(1000);
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------------------------
   // Run
   //--------------------------------------------------------------------------------------------
   bit started = 1'b0;
@@ -1777,7 +1959,7 @@ module tcd_tb;
     ring_trace = $test$plusargs("ring_trace");
     startup();
     started = 1'b1;
-    if (!(test_name inside {"workload", "idle", "random", "resets", "ring", "suppress", "templates", "frames", "score", "stall", "config"})) begin
+    if (!(test_name inside {"workload", "idle", "random", "resets", "ring", "suppress", "templates", "frames", "score", "stall", "config", "queue"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1860,6 +2042,14 @@ module tcd_tb;
     wait (started);
     if (test_name == "stall") begin
       test_stall();
+      finish_run();
+    end
+  end
+
+  initial begin : run_queue
+    wait (started);
+    if (test_name == "queue") begin
+      test_queue();
       finish_run();
     end
   end

@@ -230,8 +230,11 @@ SIGNOFF_OUT ?= build/signoff/tcd
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: all
-	$(MAKE) checks early equiv scan-sim xprop-sim handoff idle-power
-	signoff run signoff/tcd.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	@status=0; \
+	$(MAKE) -k checks early equiv scan-sim xprop-sim bench-extra handoff liberty-check idle-power || status=1; \
+	signoff run signoff/tcd.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	if [ $$status -eq 0 ]; then echo "project scripts and sign-off passed"; else echo "make signoff FAILED"; fi; \
+	exit $$status
 
 # Hand-off views of the routed block in BUILD/handoff
 # Each timing model is written in a session with its corner alone, because with several corners loaded
@@ -277,6 +280,44 @@ handoff-files: gds
 	  cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR), \
 	  $(HANDOFF_DIR)/$(DESIGN_TOP).gds $(HANDOFF_DIR)/$(DESIGN_TOP).v \
 	  $(addprefix $(HANDOFF_DIR)/,$(notdir $(FUNC_SDC) $(SHIFT_SDC))))
+
+
+# Liberty models against flat timing of the routed layout, port by port, one layout session a view and corner
+LIBERTY_CHECK_DIR ?= $(BUILD)/liberty_check
+LIBERTY_CHECK_MODEL_DIR ?= $(HANDOFF_DIR)
+LIBERTY_CHECK_CORNERS ?= slow typical fast
+LIBERTY_CHECK_PORTS ?= feat_tvalid feat_tdata[0] feat_tdata[127] feat_tready tmpl_tvalid tmpl_tdata[63] tmpl_tready \
+  det_tready det_tvalid det_tdata[0] det_tdata[41] ring_in_valid ring_in_data[0] ring_out_valid ring_out_data[31]
+# Input slew of every port, clocks included, in ps
+LIBERTY_CHECK_SLEW ?= 20
+# Largest difference allowed, in ps. It is the slack that timing repair keeps in hand (SETUP_MARGIN), so a model
+# error within it cannot hide a miss from a top that meets timing with the model.
+LIBERTY_CHECK_TOLERANCE ?= 5
+LIBERTY_CHECK_THREADS ?= 4
+.PHONY: liberty-check
+liberty-check: handoff
+	@mkdir -p $(LIBERTY_CHECK_DIR) $(REPORT_DIR)
+	@rm -f $(LIBERTY_CHECK_DIR)/*.txt $(LIBERTY_CHECK_DIR)/*.log
+	@for corner in $(LIBERTY_CHECK_CORNERS); do \
+	  case $$corner in \
+	    slow) libs="$(SLOW_LIB_FILES)";; \
+	    typical) libs="$(TYPICAL_LIB_FILES)";; \
+	    fast) libs="$(FAST_LIB_FILES)";; \
+	    *) echo "no libraries for corner $$corner"; exit 1;; \
+	  esac; \
+	  for view in flat model; do \
+	    LIBERTY_CHECK_VIEW=$$view LIBERTY_CHECK_CORNER=$$corner LIBERTY_CHECK_LIB_FILES="$$libs" \
+	      LIBERTY_CHECK_MODEL=$(LIBERTY_CHECK_MODEL_DIR)/$(DESIGN_TOP)_$$corner.lib \
+	      LIBERTY_CHECK_RESULT=$(LIBERTY_CHECK_DIR)/$${view}_$$corner.txt \
+	      LIBERTY_CHECK_PORTS="$(LIBERTY_CHECK_PORTS)" LIBERTY_CHECK_SLEW=$(LIBERTY_CHECK_SLEW) \
+	      THREADS=$(LIBERTY_CHECK_THREADS) $(call run_layout,scripts/liberty_check.tcl) \
+	      > $(LIBERTY_CHECK_DIR)/$${view}_$$corner.log 2>&1 \
+	      || echo "$$view $$corner session failed, see $(LIBERTY_CHECK_DIR)/$${view}_$$corner.log"; \
+	  done; \
+	done
+	@$(CHECK_PYTHON) scripts/liberty_check.py --dir $(LIBERTY_CHECK_DIR) --corners $(LIBERTY_CHECK_CORNERS) \
+	  --slew $(LIBERTY_CHECK_SLEW) --tolerance $(LIBERTY_CHECK_TOLERANCE) --groups feat_ tmpl_ det_ ring_ \
+	  > $(REPORT_DIR)/liberty_check.rpt; status=$$?; cat $(REPORT_DIR)/liberty_check.rpt; exit $$status
 
 # Idle against full-load standard-cell power of the routed block, from the bench's idle and workload runs
 IDLE_POWER_DIR ?= $(BUILD)/idle_power

@@ -303,6 +303,30 @@ carries the scan ports with ``scan_out`` tied low, and the flow inserts the
 scan flip-flops and stitches the chains.
 
 
+Clock skew
+----------
+
+The timer propagates both clocks through their trees, so the uncertainties
+above cover jitter and the error of the estimates, and skew is timed as it
+is. The skew budget bounds what the tree may take from the data paths. Of the
+period of ``clk`` (666.67 ps), 20 ps go to setup uncertainty. Giving 66.7 ps,
+10% of the period, to skew leaves each stage 580 ps for clock-to-output, logic
+and setup time. On the hold side the same spread asks for at most
+66.7 + 8 + 10 = 84.7 ps of added delay on a path from the earliest to the
+latest register (the skew, the hold uncertainty and the flow's hold margin of
+10 ps), and every such picosecond is a hold buffer's. The budget is
+therefore the difference
+between the latest and the earliest insertion delay at the registers of a
+clock, at most 10% of its period: 66.7 ps for ``clk`` and 500 ps for
+``ring_clk``. It is measured at the slow corner on extracted parasitics of the
+routed layout. The SRAM clock pins are left out of it, since they are clocked
+ahead of the registers on purpose, by 20 ps from the registers' mean, which
+gives their input paths hold slack and their read paths setup slack.
+
+Neighbours in a scan chain that share a clock net see almost no skew, so the
+chains are stitched group by group, the flops of one clock net in a row.
+
+
 Resets
 ======
 
@@ -413,26 +437,29 @@ Outline
 -------
 
 Utilization is the synthesized cell area, scan flip-flops included and taps
-and fill excluded, plus the macro area, over the core area. The outline is a
-rectangle of 1.5:1 (width to height) at 62% starting utilization. For a cell
-area A\ :sub:`cells` the core area is (A\ :sub:`cells` + 16,850 um\ :sup:`2`)
-/ 0.62, its height is the square root of that area over 1.5, and its width is
-1.5 times the height.
+and fill excluded, plus the macro area, over the core area. The outline is the
+die, a rectangle of 1.5:1 (width to height), since that is what the SoC places
+and what the abstract LEF gives. The core lies inside it at a margin of 2.16
+um on every side and starts at 62% utilization. For a cell area A\ :sub:`cells`
+the core area is A = (A\ :sub:`cells` + 16,850 um\ :sup:`2`) / 0.62, and the die
+height h solves (1.5 h - 2m)(h - 2m) = A for the margin m. The core height is
+rounded up to whole rows of 0.270 um and the core width to the nearest site of
+0.054 um, so that the die keeps 1.5:1 to within one site and one row.
 
 The macros cover 16,850 um\ :sup:`2`, eight of 16.72 x 84 um and eight of
 16.72 x 42 um. With the plan's estimate of 11,500 um\ :sup:`2` of cells, the
 core area is 45,726 um\ :sup:`2` and the core about 262 x 175 um.
 Synthesis at R = 9 replaced this estimate, and the outline below is the one
-fixed for the block. It was set from the synthesis of run R04 (13,524.5
-um\ :sup:`2` of cells, 61.87%), and the frozen RTL of commit 51ae113 fills it
-to 61.90% (run R08).
+fixed for the block, from the frozen RTL of commit 51ae113. Its die area stays
+within the 51,069.6 um\ :sup:`2` of the first outline, whose core alone was
+1.5:1 and whose die was 1.489:1.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Plan's estimate
-     - Frozen RTL at R = 9 (run R08)
+     - Frozen RTL at R = 9 (run R13)
    * - Cell area, scan flip-flops included
      - 11,500 um\ :sup:`2`
      - 13,535.1 um\ :sup:`2`
@@ -441,16 +468,19 @@ to 61.90% (run R08).
      - 16,853.8 um\ :sup:`2`
    * - Core area
      - 45,726 um\ :sup:`2`
-     - 49,097.0 um\ :sup:`2`
+     - 49,042.5 um\ :sup:`2`
    * - Core width x height
      - 262 x 175 um
-     - 271.404 x 180.900 um
+     - 272.322 x 180.090 um
    * - Die width x height
      - Not estimated
-     - 275.724 x 185.220 um
+     - 276.642 x 184.410 um (1.5001:1)
+   * - Die area
+     - Not estimated
+     - 51,015.6 um\ :sup:`2`
    * - Utilization
      - 62%
-     - 61.90%
+     - 61.96%
    * - Line-buffer arrangement
      - One row of eight
      - Two rows of four
@@ -542,8 +572,14 @@ The mix after recovery must have at most 35% SLVT cells and at least 30% RVT
 cells, set by the product's hot-soak leakage budget, with setup and hold met
 at both corners. The keep loop (``u_suppress``) is recovered last and keeps a
 guard band of 10 ps more than the rest, because every step erodes its
-margin. The stage's report gives the Vt shares, the leakage at TT and the
-slack before and after.
+margin. The stage's report gives, for each round, the swaps tried, undone
+and kept, and the leakage saved per picosecond of the weakest swap kept and of
+the best one refused, whether undone or held back by its slack, followed by the
+Vt shares, the leakage at TT and the slack before and after. Every cell whose
+slack allows is swapped in a round, so the ratios order the undoing, not the
+choice. The stage stops where slack runs out, and the ratios of the last swaps
+kept and of the best refused are not equal at that point, which the record of
+each layout shows.
 
 
 Verification
@@ -569,7 +605,11 @@ detection word and register read.
        group_cycles N`` and gives the activity for power.
    * - ``+test=idle``
      - Clocks running with no stream after traffic, for the idle power
-       ratio. The first beat after a long idle and a ring write while idle.
+       ratio. One row of traffic drains, the idle window follows, then a ring
+       write while idle and the first beat after the long idle, each checked
+       against the model. Every root clock gate stays closed through the
+       idle span, except the parameter table's while the ring access is in
+       flight.
    * - ``+test=random``
      - Random features, templates, parameters and port stalls against the
        model, including rows with more than 16 keeps.
@@ -602,6 +642,14 @@ detection word and register read.
      - Shadow registers and COMMIT, ring writes at random cycles during a
        frame, a new template count arriving while the previous frame is still
        being computed.
+   * - ``+test=queue``
+     - Template events held back while a row computes: two aborts waiting
+       together, a set started by a set mark before its row is granted, and a
+       group written behind an abort. No template beat is taken with no row
+       pending or before a bank is free.
+
+The sign-off command runs the first twelve, its limit. The gate check of the
+idle run and ``+test=queue`` run in ``make bench-extra``, which CI runs too.
 
 Besides the testbench, the project's own scripts run a scan shift simulation
 through every chain, a short four-state simulation in which no control output

@@ -226,13 +226,16 @@ bench-extra:
 
 # Every level from RTL to GDS, the project's own checks and the whole sign-off run
 SIGNOFF_OUT ?= build/signoff/tcd
+# Cores of the sign-off run. With all 15, its routing check's tiles beside the other checks ran
+# out of the machine's 47 GB (R11, R16); four fit.
+SIGNOFF_JOBS ?= 4
 .PHONY: signoff
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: all
 	@status=0; \
 	$(MAKE) -k checks early equiv scan-sim xprop-sim bench-extra handoff liberty-check idle-power || status=1; \
-	signoff run signoff/tcd.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/tcd.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	if [ $$status -eq 0 ]; then echo "project scripts and sign-off passed"; else echo "make signoff FAILED"; fi; \
 	exit $$status
 

@@ -37,9 +37,11 @@ Findings of the plan's design review
      - Root gates only on datapath units, each enabled by its own pending
        work and forced on during reset. Stream front ends, sequencer,
        bridge, registers and parameter table on the ungated branch.
-       ``tready`` never high while the unit behind it is unclocked.
-     - Four-state reset simulation, ``+test=idle``, ``+test=frames``,
-       ``+test=stall``
+       ``tready`` never high while the unit behind it is unclocked. The
+       parameter table later got a root gate of its own for idle power
+       (commit 51ae113), woken with the scorer and by a register access.
+     - Four-state reset simulation, ``+test=idle`` with its root gate
+       check, ``+test=frames``, ``+test=stall``
      - passes (run R03)
    * - DR-2
      - With overlaps precomputed a cycle early and the list full, a kept

@@ -6,19 +6,342 @@ The SoC carries four instances of ``tcd``, one for each surround camera.
 Each instance sits between its camera's feature extractor, a channel of the
 SoC's DMA for the templates and a consumer of its detections, and all four
 share one register ring. The block is a hard macro with its pins on fixed
-edges, as given in the Specification, section Floorplan. Its ports,
-registers and stream formats are given in the Interface document.
+edges and its supply pins on M9. The four instances are identical and need
+no strap. Ports and stream formats are given in the Interface, sections
+Ports to Detection stream, the registers in its section Registers, and the
+floorplan in the Specification, section Floorplan.
+
+The layout figures below are those of run R15, the layout that the release
+sign-off run R16 built again unchanged, and each names the report or run that
+gave it.
+
+
+Outline
+=======
+
+The outline is a rectangle of 1.5:1 (width to height) at the Specification's
+starting utilization, and the pin and strap positions further on belong to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Source
+   * - Die width x height
+     - 276.642 x 184.410 um
+     - Floorplan report and abstract LEF, run R15
+   * - Die area
+     - 51,015.6 um\ :sup:`2`
+     - Die width x height, run R15
+   * - Core width x height
+     - 272.322 x 180.090 um
+     - Floorplan report, run R15
+   * - Core margin on each side
+     - 2.160 um
+     - Flow settings, floorplan stage
+   * - Origin
+     - Lower-left corner of the die, at (0, 0)
+     - Abstract LEF
+
+Every layer that the block uses, M1 to M9 and the threshold-voltage implants,
+is blocked over the whole outline. The top therefore routes nothing across an
+instance, and its signal routes between instances must go around them. The
+views were written and checked with the block in its own orientation (R0)
+only.
+
+
+Pins
+====
+
+Each interface has its own edge, and each group is placed in a fixed order.
+The rules below come from the floorplan script and hold for any outline. The
+positions are those of R15's abstract LEF, measured to the pin centres from
+the die's lower-left corner.
+
+* The feature, template and detection groups may lie anywhere along their
+  edge, at least 5 um from its ends, each as one contiguous run in the order
+  given.
+* ``clk`` and ``rst_n`` lie within 4 um of the middle of the south edge.
+* The scan group lies between 10 um from the west end of the south edge and
+  8 um west of its middle.
+* The ring group lies between 8 um east of the middle of the south edge and
+  10 um from its east end.
+
+Pins on the west and east edges are on M6, 0.069 x 0.032 um at a pitch of
+0.128 um. Pins on the north and south edges are on M5, 0.024 x 0.084 um at a
+pitch of 0.096 um. ``clk`` and ``ring_clk`` are declared with ``USE SIGNAL``.
+
+West edge
+---------
+
+From south to north, on M6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Pins in order
+     - Count
+     - y of the centres
+   * - ``feat_tvalid``, ``feat_tready``, ``feat_tlast``
+     - 3
+     - 83.600 to 83.856 um
+   * - ``feat_tuser[0]`` to ``feat_tuser[1]``
+     - 2
+     - 83.984 to 84.112 um
+   * - ``feat_tdata[0]`` to ``feat_tdata[127]``
+     - 128
+     - 84.240 to 100.496 um
+
+North edge
+----------
+
+From west to east, on M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Pins in order
+     - Count
+     - x of the centres
+   * - ``tmpl_tvalid``, ``tmpl_tready``, ``tmpl_tlast``
+     - 3
+     - 185.580 to 185.772 um
+   * - ``tmpl_tuser[0]``
+     - 1
+     - 185.868 um
+   * - ``tmpl_tdata[0]`` to ``tmpl_tdata[63]``
+     - 64
+     - 185.964 to 192.012 um
+
+East edge
+---------
+
+From south to north, on M6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Pins in order
+     - Count
+     - y of the centres
+   * - ``det_tvalid``, ``det_tready``, ``det_tlast``
+     - 3
+     - 90.256 to 90.512 um
+   * - ``det_tdata[0]`` to ``det_tdata[63]``
+     - 64
+     - 90.640 to 98.704 um
+
+South edge
+----------
+
+From west to east, on M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Pins in order
+     - Count
+     - x of the centres
+   * - ``scan_en``
+     - 1
+     - 127.212 um
+   * - ``scan_in[0]`` to ``scan_in[15]``
+     - 16
+     - 127.308 to 128.748 um
+   * - ``scan_out[0]`` to ``scan_out[15]``
+     - 16
+     - 128.844 to 130.284 um
+   * - ``clk``, ``rst_n``
+     - 2
+     - 142.188 and 142.284 um
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``
+     - 3
+     - 200.364 to 200.556 um
+   * - ``ring_in_data[0]`` to ``ring_in_data[31]``
+     - 32
+     - 200.652 to 203.628 um
+   * - ``ring_out_valid``
+     - 1
+     - 203.724 um
+   * - ``ring_out_data[0]`` to ``ring_out_data[31]``
+     - 32
+     - 203.820 to 206.796 um
+
+Since ``ring_in_*`` and ``ring_out_*`` sit side by side on the south edge,
+the ring runs from each instance's south edge to the next one's. The scan
+pins face the ring pins across ``clk`` and ``rst_n``.
+
+
+Supply
+======
+
+``VDD`` and ``VSS`` are the block's M9 straps, and M8 and M9 carry only power
+inside the block. The straps run north to south over the height of the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value, from R15's abstract LEF
+   * - Straps
+     - 13 of ``VDD`` and 13 of ``VSS``, on M9 only
+   * - Width and pitch
+     - 1.6 um wide, 21.6 um pitch for each rail
+   * - West edge of the first strap
+     - ``VSS`` at x = 3.36 um, ``VDD`` at x = 6.56 um
+   * - West edge of the last strap
+     - ``VSS`` at x = 262.56 um, ``VDD`` at x = 265.76 um
+   * - Extent in y
+     - 2.151 to 182.259 um
+
+The SoC's grid joins each instance on these straps and must reach every one
+of them, because the block's drop analysis feeds each rail along the whole
+length of every strap.
 
 
 Clocks
 ======
 
 ``clk`` runs at 1.5 GHz and ``ring_clk`` at 200 MHz, and the two are
-asynchronous. Every port is timed against ``clk`` except the ``ring_`` group,
-which is timed against ``ring_clk``, and the scan ports. The budgets below
-are the share of the cycle that lies outside the block, and they apply to
-both directions of an interface. Inputs are taken to be driven by a BUFx2 of
-the SoC, and every output drives 10 fF.
+asynchronous. In scan shift the tester drives both at 100 MHz from one
+source. Every port is timed against ``clk`` except the ``ring_`` group, which
+is timed against ``ring_clk``, and the scan ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, functional
+     - Period, shift
+     - Setup and hold uncertainty
+   * - ``clk``
+     - 666.67 ps
+     - 10 ns
+     - 20 ps and 8 ps
+   * - ``ring_clk``
+     - 5 ns
+     - 10 ns
+     - 150 ps and 8 ps
+
+The insertion delay and minimum period below are read from the hand-off
+timing models at a clock transition of 20 ps (hand-off check report, run
+R15). The models' insertion delay is the minimum and maximum clock path
+inside the block, without the block's derates, and the minimum period
+includes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Insertion delay
+     - Minimum period
+   * - Slow
+     - ``clk``
+     - 228 to 325 ps
+     - 659.5 ps
+   * - Slow
+     - ``ring_clk``
+     - 76 to 90 ps
+     - 844.8 ps
+   * - Typical
+     - ``clk``
+     - 174 to 245 ps
+     - 486.1 ps
+   * - Typical
+     - ``ring_clk``
+     - 58 to 68 ps
+     - 614.5 ps
+   * - Fast
+     - ``clk``
+     - 145 to 202 ps
+     - 421.6 ps
+   * - Fast
+     - ``ring_clk``
+     - 47 to 55 ps
+     - 487.5 ps
+
+At the registers alone, the sign-off command's timing tables of R15's layout
+in the mode ``func`` give these arrivals, over the 21,957 registers of
+``clk`` and the 126 of ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Insertion delay
+     - Mean
+     - Skew
+   * - SS
+     - ``clk``
+     - 293.9 to 319.8 ps
+     - 306.7 ps
+     - 26.0 ps
+   * - SS
+     - ``ring_clk``
+     - 88.5 to 95.0 ps
+     - 91.0 ps
+     - 6.5 ps
+   * - TT
+     - ``clk``
+     - 219.7 to 239.0 ps
+     - 229.1 ps
+     - 19.3 ps
+   * - TT
+     - ``ring_clk``
+     - 64.4 to 69.8 ps
+     - 66.8 ps
+     - 5.3 ps
+   * - FF
+     - ``clk``
+     - 175.5 to 194.7 ps
+     - 186.0 ps
+     - 19.3 ps
+   * - FF
+     - ``ring_clk``
+     - 50.8 to 55.4 ps
+     - 53.1 ps
+     - 4.6 ps
+
+The project's skew check of R15's routed layout, at the slow corner on the
+flow's own extraction, gives 318.4 to 346.6 ps for ``clk`` (mean 334.4 ps,
+skew 28.1 ps) and 97.8 to 104.4 ps for ``ring_clk`` (mean 100.2 ps, skew
+6.7 ps), against the Specification's limits of 66.7 ps and 500 ps (section
+Clock skew). Its insertion delays lie 25 to 28 ps above the sign-off
+command's for ``clk`` and 9 ps above them for ``ring_clk``, and its skews
+agree with them to within 2.1 ps.
+
+The SRAM clock pins are clocked ahead of the registers on purpose, which
+gives the macros' input paths hold slack and their read paths setup slack.
+Clock tree synthesis aims each of them 20 ps ahead of the registers' mean
+arrival, and never later than that mean, on placement estimates. On R15's
+routed layout the project's skew check reaches them at 258.3 to 331.6 ps,
+between 2.8 and 76.1 ps ahead of the registers' mean.
+
+The port budgets are counted from the mean clock arrival at the block's
+registers, as given in the table above. A top whose tree delivers the clock
+to the neighbouring logic at that mean arrival sees the budgets as the
+Specification states them.
+
+If the SoC makes ``ring_clk`` by dividing another clock, the divided clock
+itself, or its phase, must reach the ``ring_clk`` pin. The ring ports are
+timed against the clock that arrives there, and the block treats it as
+asynchronous to ``clk``.
+
+Port budgets
+------------
+
+The budgets are the share of the cycle that lies outside the block, and they
+apply to both directions of an interface. Inputs are taken to be driven by a
+BUFx2 of the SoC, and every output drives 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -48,50 +371,114 @@ the SoC, and every output drives 10 fF.
      - both
      - 50% of the shift period
 
-If the SoC makes ``ring_clk`` by dividing another clock, the divided clock
-itself, or its phase, must reach the ``ring_clk`` pin. The ring ports are
-timed against the clock that arrives there, and the block treats it as
-asynchronous to ``clk``.
-
 
 Resets
 ======
 
 ``rst_n`` and ``ring_rst_n`` are active low and may be asserted and released
-at any time, because each has its own synchronizer in the block. Their
-minimum lengths are given in the Interface document, section Resets. The core
-reset of one instance can be used alone, for example to recover one camera's
-path. The ring keeps working meanwhile, and that instance answers its
-requests with status 1.
+at any time, because each has its own synchronizer in the block. Each must be
+held for its minimum length, which covers both clocks because each reset
+must be seen in the other domain.
 
-We suggest one ring reset for the master and all four instances. After it
-rises the master must stay quiet for the quiet time given in the Interface
-document, section Register ring.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 32 ``clk`` cycles and 4 ``ring_clk`` cycles
+     - Clears the core, including the registers and the parameter table.
+       ``feat_tready``, ``tmpl_tready`` and ``det_tvalid`` stay 0 until it
+       ends. The ring keeps working, and the instance answers its requests
+       with status 1.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles and 8 ``clk`` cycles
+     - Clears the ring node and the ring side of the core handshake. The
+       configuration is unchanged. The node drives ``ring_out_valid`` low
+       and ignores ``ring_in_*``.
+
+Both resets may be asserted together and released in either order. The
+streams may start in the first ``clk`` cycle after ``rst_n`` rises, and the
+ready signals rise when the block can take a beat. The core reset of one
+instance can be used alone, for example to recover one camera's path.
 
 
 Register ring
 =============
 
 The ring runs from the master into instance 0, from each instance's
-``ring_out_*`` into the next instance's ``ring_in_*``, and from instance 3
-back to the master. An instance is addressed by its position in the chain,
-as the hop count of the request header. Hop 0 is the first instance after the
-master and hop 3 the last, so the four instances are identical and need no
-strap. A request with a hop count of four or more passes all four instances
-and comes back to the master as a request, with its hop count reduced by
-four. The master can use this to count the instances.
+``ring_out_valid`` and ``ring_out_data`` into the next instance's
+``ring_in_valid`` and ``ring_in_data``, and from instance 3 back to the
+master.
 
-``ring_out_valid`` and ``ring_out_data`` come straight from flip-flops, so
-one instance's outputs can drive the next instance's inputs without glue
-logic. The path between two instances is timed at the chip level with the
-blocks' timing models. Where the distance needs it, a pipeline flip-flop on
-``ring_clk`` may be added between instances, because the protocol depends
-only on the two words of a packet staying on consecutive cycles, not on the
-latency of a hop.
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - ``ring_in_*`` from
+     - ``ring_out_*`` to
+     - Hop count of its requests
+   * - Instance 0
+     - Master
+     - Instance 1
+     - 0
+   * - Instance 1
+     - Instance 0
+     - Instance 2
+     - 1
+   * - Instance 2
+     - Instance 1
+     - Instance 3
+     - 2
+   * - Instance 3
+     - Instance 2
+     - Master
+     - 3
+
+An instance is addressed by its position in the chain, as the hop count of
+the request header. Each node forwards a request with a hop count other than
+0 after one register, with the count less one, and takes a request that
+arrives with count 0. A request with a hop count of four or more passes all
+four instances and comes back to the master as a request, with its hop count
+reduced by four. The master can use this to count the instances. Responses
+pass every node unchanged.
 
 Only one request may be in flight. The master should wait for each response
 with a time-out of its own, because a packet that meets a ring reset never
 comes back.
+
+Reset order
+-----------
+
+We suggest one ring reset for the master and all four instances, because a
+node in ring reset drops every packet that reaches it and so breaks the chain
+for the other three. After ``ring_rst_n`` rises, the master stays quiet for
+8 ``ring_clk`` cycles. If the instances' ring resets are released at
+different times, the quiet time counts from the last release.
+
+The core resets may be separate. A request to an instance whose core is in
+reset gets status 1, and so can one in the first cycles after ``rst_n``
+rises, until the release has crossed into ``ring_clk``. Software retries a
+request that gets status 1. At power-up both resets are asserted together,
+each for at least its minimum length, and the master starts after the quiet
+time.
+
+Timing between instances
+------------------------
+
+``ring_out_valid`` and ``ring_out_data`` come straight from flip-flops, so
+one instance's outputs can drive the next instance's inputs without glue
+logic. A hop is timed at the chip level with the timing models. Read from
+R15's models at a transition of 20 ps and a load of 10 fF, the latest ring
+output at the slow corner follows the clock pin by at most 278 ps and the
+ring inputs need at most 441 ps of setup, against a 5 ns period. At the fast
+corner the earliest ring output follows the clock pin by at least 119 ps
+before the top's derate, and the ring inputs need at most 18 ps of hold.
+Where the distance needs it, a pipeline flip-flop on ``ring_clk`` may be
+added between instances, because the protocol depends only on the two words
+of a packet staying on consecutive cycles, not on the latency of a hop.
 
 
 Configuring the detector
@@ -113,10 +500,9 @@ runs with enable 0, takes no templates and discards the frames it receives.
 The parameter table is written only while the block is not busy, and a write
 while busy gets status 2. The block is busy from a frame's first cell until
 the frame's last detection has left, and a disabled frame makes it busy from
-its first cell to its last. While
-the camera streams, parameter writes must therefore fall between frames, and
-software retries a write that gets status 2. A write that is accepted is used
-from the next frame on.
+its first cell to its last. While the camera streams, parameter writes must
+therefore fall between frames, and software retries a write that gets
+status 2. A write that is accepted is used from the next frame on.
 
 To change HEIGHT, COUNT or CONTROL while running, software first checks that
 COMMIT reads 0, so that a new update is never mixed with one that is still
@@ -145,11 +531,11 @@ The DMA sends one template set for each output row that the block computes,
 in output-row order, which is 194 sets for such a picture. Each set starts
 with ``tmpl_tuser[0]`` on its first beat, and each group ends with
 ``tmpl_tlast``. The block pulls the beats with ``tmpl_tready`` when it has
-room. The template stream carries no row number. If a frame is cut short by a framing
-error, fewer rows are computed, and the sets still in the DMA's queue go to
-the rows that follow. That is harmless in the normal case, in which every row
-uses the same set. An error in the template stream is recovered at the next
-set mark.
+room. The template stream carries no row number. If a frame is cut short by
+a framing error, fewer rows are computed, and the sets still in the DMA's
+queue go to the rows that follow. That is harmless in the normal case, in
+which every row uses the same set. An error in the template stream is
+recovered at the next set mark.
 
 The detection consumer takes one 64-bit word a beat and sees exactly one
 ``det_tlast`` at the end of each output row. It may hold ``det_tready`` low
@@ -160,13 +546,92 @@ feature and template inputs, without losing data.
 Scan
 ====
 
-The scan ports are ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` on
-the south edge. The netlist holds 16 full-scan chains with lengths balanced
-within 5%, stitched by the flow, while the RTL ties ``scan_out`` low. In
-scan shift both clocks are driven at 100 MHz from one source, and chains that
-cross between the clock domains do so through lockup latches. ``scan_en``
-also drives the test enable of every clock gate. In functional mode
-``scan_en`` must be held at 0.
+The netlist holds 16 full-scan chains with lengths balanced within 5%,
+stitched by the flow, while the RTL ties ``scan_out`` low. In scan shift both
+clocks are driven at 100 MHz from one source, and chains that cross between
+the clock domains do so through lockup latches. ``scan_en`` also drives the
+test enable of every clock gate. In functional mode ``scan_en`` must be held
+at 0.
+
+
+Power and IR drop
+=================
+
+The figures are at TT (0.70 V, 25 C). Standard-cell power comes from the
+routed netlist with the activity of the testbench's runs. The SRAM macros
+have a typical view only, so every figure that includes them is an estimate.
+The figures are those of run R16, the release layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 26 34
+
+   * - Figure, per instance
+     - Value
+     - Source
+   * - Whole block, average over the sustained workload
+     - 173.3 mW
+     - Sign-off run R16, estimate
+   * - Standard cells, average over the sustained workload
+     - 42.5 mW
+     - Sign-off run R16
+   * - SRAM macros, average over the sustained workload
+     - 130.8 mW
+     - Sign-off run R16, estimate
+   * - Standard cells, full-load window
+     - 44.86 mW
+     - Idle power run of R16
+   * - Standard cells, idle (clocks running, no stream)
+     - 3.02 mW
+     - Idle power run of R16
+   * - Standard cells, idle against full load
+     - 6.73%
+     - Idle power run of R16
+   * - SRAM macros, in both windows
+     - 66.6 mW (idle), 66.7 mW (full load)
+     - Idle power run of R16, estimate
+   * - Whole block at idle, standard cells with the sustained macro power
+     - 133.8 mW
+     - Idle power run and sign-off run of R16, estimate
+   * - SRAM macros, assumed for the drop analysis
+     - 64 mW
+     - Specification, section Power grid and routing layers
+
+The Specification limits the standard cells at idle to 15% of their
+sustained power (section Clock gating). The macro figures of the two runs
+differ by a factor of two, and the cause has not been traced. The idle power
+run gives the macros the same power in its idle and full-load windows. Until
+the macros have real views, we suggest that the SoC budgets the larger
+figures, the whole block's sustained power at full load and the idle figure
+of the table at idle.
+
+Static drop at TT is checked in the block from its M9 straps down, with the
+standard cells at the workload's power and the macros at the assumed 64 mW.
+Drops of the levels add, so the Specification's limit of 3% of the supply on
+each rail is shared between the block and the SoC's grid down to the straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's own drop
+     - Limit, whole path
+     - Left for the SoC's grid
+     - Source
+   * - ``VDD``
+     - 1.77% (12.4 mV)
+     - 3%
+     - 1.23%
+     - Sign-off run R16, estimate
+   * - ``VSS``
+     - 1.36% (9.5 mV)
+     - 3%
+     - 1.64%
+     - Sign-off run R16, estimate
+
+The four instances draw from the SoC's grid side by side, so the SoC's own
+drop analysis takes each instance as a load of the whole block's sustained
+power, spread over its straps.
 
 
 Hand-off views
@@ -175,7 +640,7 @@ Hand-off views
 ``make handoff`` writes the views of the routed block into
 ``build/tcd/handoff/`` and then checks that they agree. Each view is made from
 the final database of the fill stage, and each timing model in a layout
-session of its own. A view is made again only when its inputs change.
+session of its own.
 
 .. list-table::
    :header-rows: 1
@@ -212,11 +677,11 @@ Timing models
 Each model is one cell, ``tcd``, with every signal port (nine of them as
 buses) and the supply pins ``VDD`` and ``VSS``. It is written in the mode
 ``func``, from a copy of ``tcd_func.sdc`` without its ``set_driving_cell``
-line. That copy is kept beside the model as ``tcd_CORNER_model.sdc``. Had the
-driving cell stayed in, its delay would be counted into every arc and then
-again by the top's own driver. A model written with several corners loaded
-took the slow corner's minimum period into the fast model (648.3 ps in place
-of 447.0 ps on an earlier layout), so every corner gets a session of its own.
+line, which is kept beside the model as ``tcd_CORNER_model.sdc``. The driving
+cell is left out because its delay would otherwise be counted into every arc
+and again by the top's own driver. Every corner gets a session of its own, because a model written
+with several corners loaded took the slow corner's minimum period into the
+fast model (648.3 ps in place of 447.0 ps on an earlier layout).
 
 .. list-table::
    :header-rows: 1
@@ -244,47 +709,24 @@ Each model contains:
 * the insertion delay (minimum and maximum clock tree path), the minimum
   period and the minimum pulse width of ``clk`` and ``ring_clk``.
 
-The figures below are read from the models of the routed layout of run R09
-at a clock transition of 20 ps and a load of 10 fF.
+The clock-to-output arcs at a clock transition of 20 ps and a load of
+10 fF are as follows (hand-off check report, run R15).
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Clock
-     - Insertion delay
-     - Minimum period
-     - Clock to output
+     - From ``clk``
+     - From ``ring_clk``
    * - Slow
-     - ``clk``
-     - 298 to 406 ps
-     - 657.1 ps
-     - 438 to 712 ps
-   * - Slow
-     - ``ring_clk``
-     - 98 to 111 ps
-     - 881.1 ps
-     - 258 to 455 ps
+     - 430 to 657 ps
+     - 233 to 383 ps
    * - Typical
-     - ``clk``
-     - 230 to 306 ps
-     - 530.6 ps
-     - 327 to 497 ps
-   * - Typical
-     - ``ring_clk``
-     - 74 to 83 ps
-     - 630.7 ps
-     - 179 to 304 ps
+     - 314 to 456 ps
+     - 161 to 258 ps
    * - Fast
-     - ``clk``
-     - 186 to 250 ps
-     - 466.2 ps
-     - 262 to 375 ps
-   * - Fast
-     - ``ring_clk``
-     - 60 to 67 ps
-     - 496.4 ps
-     - 135 to 219 ps
+     - 245 to 343 ps
+     - 120 to 187 ps
 
 The arcs are measured from the ``clk`` and ``ring_clk`` pins, so they contain
 the block's insertion delay. Inputs therefore need a hold time at the pin of
@@ -293,41 +735,125 @@ delay meets.
 
 The setup and hold arcs and the minimum period contain the block's own
 derates (5% on cells and nets, 10% on the SRAM macros). The clock-to-output
-arcs and the insertion delays do not, as a model written without the derates
-showed, so the top's derate applies to them as to any cell.
-
-The SRAM macros have a typical view only, which is read at all three corners.
-Every path through a macro is therefore an estimate at the slow and fast
-corners.
+arcs and the insertion delays do not, so the top's derate applies to them as
+to any cell. The models carry no power or leakage data.
 
 The layout tool leaves path exceptions with ``-to`` out of a model. The
 outputs ``scan_out[15:0]`` therefore have clock-to-output arcs although the
 mode ``func`` does not time them, which makes the model tighter than the
 block's constraints there. Scan shift has no model.
 
+Models against flat timing
+--------------------------
+
+``make liberty-check`` times fifteen port paths of the four interfaces twice
+at each corner. Once the block is a single instance of its model in a top
+netlist with the same constraints, and once it is the routed layout with the
+hand-off SPEF. Each port is timed from a delay of 0 at its own clock, at an
+input transition of 20 ps and a load of 10 fF, and without uncertainty, so
+that each figure reads as the arc itself. The check fails when a setup, hold
+or clock-to-output figure of the two differs by more than 5 ps, which is the
+slack that the flow's timing repair keeps in hand, and when a session, a port
+or a path is missing. A slow model of the typical corner failed it by up to
+177 ps, and one setup entry raised by 8 ps failed it by 7.9 ps.
+
+The largest difference of each port over its arcs and edges, model less
+flat, is given below (Liberty check report, run R15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Arcs
+     - Slow
+     - Typical
+     - Fast
+   * - ``feat_tvalid``
+     - setup, hold
+     - -0.11 ps
+     - -0.12 ps
+     - -0.13 ps
+   * - ``feat_tdata[0]``
+     - setup, hold
+     - -0.06 ps
+     - -0.06 ps
+     - -0.06 ps
+   * - ``feat_tdata[127]``
+     - setup, hold
+     - -0.07 ps
+     - -0.07 ps
+     - -0.07 ps
+   * - ``feat_tready``
+     - clock to output
+     - -0.38 ps
+     - -0.25 ps
+     - -0.18 ps
+   * - ``tmpl_tvalid``
+     - setup, hold
+     - -0.11 ps
+     - -0.11 ps
+     - -0.13 ps
+   * - ``tmpl_tdata[63]``
+     - setup, hold
+     - -0.04 ps
+     - -0.03 ps
+     - -0.04 ps
+   * - ``tmpl_tready``
+     - clock to output
+     - -0.37 ps
+     - 0.28 ps
+     - 0.28 ps
+   * - ``det_tready``
+     - setup, hold
+     - -0.05 ps
+     - -0.06 ps
+     - -0.06 ps
+   * - ``det_tvalid``
+     - clock to output
+     - 0.33 ps
+     - 0.25 ps
+     - 0.28 ps
+   * - ``det_tdata[0]``
+     - clock to output
+     - -0.23 ps
+     - 0.22 ps
+     - 0.23 ps
+   * - ``det_tdata[41]``
+     - clock to output
+     - 0.37 ps
+     - 0.29 ps
+     - 0.30 ps
+   * - ``ring_in_valid``
+     - setup, hold
+     - -0.02 ps
+     - -0.02 ps
+     - -0.02 ps
+   * - ``ring_in_data[0]``
+     - setup, hold
+     - -0.03 ps
+     - -0.03 ps
+     - -0.03 ps
+   * - ``ring_out_valid``
+     - clock to output
+     - -0.18 ps
+     - 0.14 ps
+     - 0.16 ps
+   * - ``ring_out_data[31]``
+     - clock to output
+     - -0.20 ps
+     - 0.13 ps
+     - 0.16 ps
+
 Parasitics
 ----------
 
 The ASAP7 platform has one set of extraction rules with a single RC model, so
 ``tcd.spef`` serves all three corners, and no RC corner (such as maximum or
-minimum capacitance) is modelled. It holds the signal nets only. Its net names are those of ``tcd.v``.
-Read once with the netlist into OpenSTA, on an earlier routed layout, it left
-71 drivers unannotated, all of them outputs without a load (unused SRAM read
-bits and carry outputs). That read is not part of ``make handoff``.
-
-Abstract
---------
-
-The pins stand on the edges given in the Specification, section Pin sides.
-The feature and detection pins are on M6 at the west and east edges, and the
-template pins on M5 at the north edge. ``clk`` and ``rst_n`` are on M5 near
-the middle of the south edge, with the scan pins to their west and the ring
-pins to their east. ``clk`` and ``ring_clk`` are declared with ``USE SIGNAL``.
-``VDD`` and ``VSS`` are the M9 straps, thirteen of each rail, 1.6 um wide at a
-pitch of 21.6 um, running over the height of the core. Every layer that the
-block uses, M1 to M9 and the threshold-voltage implants, is blocked over the
-whole outline. The top therefore routes nothing across the block, and its
-grid joins the block on the M9 straps.
+minimum capacitance) is modelled. It holds the signal nets only. Its net names
+are those of ``tcd.v``. Read once with the netlist into OpenSTA, on an earlier
+routed layout, it left 71 drivers unannotated, all of them outputs without a
+load (unused SRAM read bits and carry outputs). That read is not part of
+``make handoff``.
 
 Constraints
 -----------
@@ -357,17 +883,36 @@ A fast model written with all corners loaded fails the last rule on its
 minimum periods, and so do the slow and fast models swapped.
 
 
-Power and IR drop
-=================
+Estimates
+=========
 
-The supply pins are the block's M9 straps, and M8 and M9 carry only power.
-The block's own grid is checked for static drop at TT of at most 3% of the
-supply on each rail. In that analysis each 256x128 macro is taken to draw
-5 mW and each 256x64 macro 3 mW, which is 64 mW for the sixteen macros.
-These macro powers are assumptions, so the block's drop figures are
-estimates.
+The SRAM macros have a typical view only, which is read at all three corners
+with a derate of 10% either way. These figures therefore rest on it and are
+estimates:
 
-In a hierarchy the drop limit is shared out between the levels, because
-their drops add. The 3% is the block's share, measured from its M9 pins. The
-chip's grid down to those pins must keep its own drop within what remains of
-the chip's budget.
+* every path through a macro at the slow and fast corners, including the
+  models' minimum period of ``clk`` and the insertion delay to the macros'
+  clock pins,
+* every power figure that includes the macros,
+* the static drop, which takes the macros at the assumed 5 mW for each
+  256x128 macro and 3 mW for each 256x64 macro.
+
+
+Not in the hand-off
+===================
+
+These items are not part of the hand-off or were not checked:
+
+* The block is not signed off. The open items are listed with the
+  sign-off configuration.
+* Scan shift has no timing model, and the functional models time
+  ``scan_out`` although the mode does not.
+* No RC corner is modelled, and the SPEF holds signal nets only.
+* The models carry no power data, and no current or power map of the block
+  is handed over for the SoC's drop analysis.
+* The abstract carries no antenna data for the pins.
+* No top has been built with the views. The join of a top's grid to the M9
+  straps through the blocked M9, a placement other than R0 and the ring's
+  timing between instances were not tried.
+* The models were compared with flat timing on fifteen port paths only, at
+  an input transition of 20 ps and a load of 10 fF.

@@ -320,8 +320,9 @@ between the latest and the earliest insertion delay at the registers of a
 clock, at most 10% of its period: 66.7 ps for ``clk`` and 500 ps for
 ``ring_clk``. It is measured at the slow corner on extracted parasitics of the
 routed layout. The SRAM clock pins are left out of it, since they are clocked
-ahead of the registers on purpose, by 20 ps from the registers' mean, which
-gives their input paths hold slack and their read paths setup slack.
+ahead of the registers on purpose, which gives their input paths hold slack
+and their read paths setup slack. The tree aims them 20 ps ahead of the
+registers' mean on placement estimates and never later than that mean.
 
 Neighbours in a scan chain that share a clock net see almost no skew, so the
 chains are stitched group by group, the flops of one clock net in a row.
@@ -494,7 +495,7 @@ The floorplan follows the data flow from west to east.
   macros. The stack is 168 um tall and needs a core of at least about 176 um.
   If the outline were shorter, the eight macros would go in one row along
   the south-west instead, as at the plan's estimate of a 175 um core. The
-  fixed core is 180.900 um tall, so the line buffer stands in two rows of
+  fixed core is 180.090 um tall, so the line buffer stands in two rows of
   four.
 * The template buffer stands along the north edge in pairs whose pin edges
   face a shared channel, above the array's template columns.

@@ -7,8 +7,9 @@ design work, and each fault it could show was fixed in the plan. A second
 review of the plan then took the fixed plan through configuration changes,
 long stalls, stream errors and resets. No requirement was eased. The
 status column names the run in which the covering tests and checks passed.
-Run R03 is the sign-off of the RTL, in which all twelve testbench runs pass,
-and run R04 is the routed layout.
+Run R03 was the first sign-off of the RTL, in which all twelve testbench runs
+passed, and run R04 the first routed layout. Run R16, ``make signoff`` on the
+frozen RTL and the release layout, repeated every covering run and check.
 
 Covering runs named ``+test=NAME`` are runs of the top-level testbench. The
 others are runs of the flow or of the project's own scripts.
@@ -42,7 +43,7 @@ Findings of the plan's design review
        (commit 51ae113), woken with the scorer and by a register access.
      - Four-state reset simulation, ``+test=idle`` with its root gate
        check, ``+test=frames``, ``+test=stall``
-     - passes (run R03)
+     - passes (runs R03, R16)
    * - DR-2
      - With overlaps precomputed a cycle early and the list full, a kept
        candidate overwrites the oldest entry. The next candidate overlaps
@@ -51,7 +52,7 @@ Findings of the plan's design review
      - High
      - The loop also drops the precomputed bit of the slot just replaced.
      - ``+test=suppress``, ``+test=random``
-     - passes (run R03)
+     - passes (runs R03, R16)
    * - DR-3
      - A template count lowered from 128 to 64 while a row is at group 12
        leaves the row unfinished or stops it while the DMA still sends
@@ -61,7 +62,7 @@ Findings of the plan's design review
      - Height, count and enable in shadow registers, copied at the first
        cell of a frame. Parameter-table writes during a frame refused.
      - ``+test=config``, ``+test=ring``
-     - passes (run R03)
+     - passes (runs R03, R16)
    * - DR-4
      - A request to an instance held in core reset waits for an acknowledge
        that never comes and stalls the ring of all four instances. A request
@@ -71,7 +72,7 @@ Findings of the plan's design review
        with an error status. The core acts only on a request seen low since
        its own reset ended. A stated quiet time after ``ring_rst_n``.
      - ``+test=ring``, ``+test=resets``
-     - passes (run R03)
+     - passes (runs R03, R16)
    * - DR-5
      - With row boundaries taken from the sequencer's counters, the bank
        swap happens while the last pass still drains, and the sorter reads a
@@ -82,7 +83,7 @@ Findings of the plan's design review
      - Sums tagged with scale, y and a last-pass flag. The scorer's row end
        swaps the banks. The kept list is cleared on a row with y = 0.
      - ``+test=frames``
-     - passes (run R03)
+     - passes (runs R03, R16)
    * - DR-6
      - Reloading the 13-cell window at every feature-row change costs 7 to
        14 cycles, so a pass takes 618 to 660 cycles against 612.
@@ -90,7 +91,7 @@ Findings of the plan's design review
      - A load register fills during the current 96 cycles and replaces the
        window in one cycle.
      - ``+test=workload`` (``group_cycles`` at most 612)
-     - passes (run R03)
+     - passes (runs R03, R16)
    * - DR-7
      - ``det_tlast`` is not known when a detection is sent, and a row with
        no detection has no beat to carry it.
@@ -98,7 +99,7 @@ Findings of the plan's design review
      - The newest detection is held until the next keep or the row's last
        decision. An empty row sends one flagged word.
      - ``+test=suppress``
-     - passes (run R03)
+     - passes (runs R03, R16)
    * - DR-8
      - A dropped ``tmpl_tlast`` shifts every later group for good. With T
        not a multiple of R, the empty rows of the last group score stale
@@ -107,14 +108,14 @@ Findings of the plan's design review
      - A set mark on the first beat of each set, with discarding up to the
        next mark after an error. Empty rows of the last group masked.
      - ``+test=templates``
-     - passes (run R03)
+     - passes (runs R03, R16)
    * - DR-9
      - A sum of -18,800,640 and a bias of -2^25 wraps in a 26-bit adder to
        +14,753,792 and passes any threshold.
      - Medium
      - Bias and rounding adds 27 bits wide.
      - ``+test=score``
-     - passes (run R03)
+     - passes (runs R03, R16)
    * - DR-10
      - The two-by-four line-buffer stack is 168 um tall, and the core falls
        below that when the cell area is 7% under the estimate. Turned macros
@@ -123,13 +124,13 @@ Findings of the plan's design review
      - Macros never turned. Two rows of four only in a core of at least
        about 176 um, otherwise one row of eight along the south-west.
      - Floorplan at the first synthesis, floorplan check
-     - passes (run R04)
+     - passes (runs R04, R16)
 
 DR-6 is met with ``group_cycles`` 576 against the goal of 612. The floorplan
 check of ``make checks`` passes for DR-10 with the line buffer in two rows of
-four, in a core 180.900 um tall, and every macro at R0 or MY. The four-state
-reset simulation named for DR-1 has not been run, because the project has no
-such simulation yet, so the status of DR-1 rests on its three testbench runs.
+four, in a core 180.090 um tall, and every macro at R0 or MY. The four-state
+reset simulation named for DR-1 (``make xprop-sim``) and the idle run's root
+gate check (``make bench-extra``) passed in R16.
 
 Two figures of the plan were corrected without effect on the design. The
 template refill at half scale takes 6.7 to 7.5% of the template port, and the
@@ -164,7 +165,7 @@ Cases of a second review of the plan
        frame's output row 0 starts, and the template input waits until the
        old frame's last set is in.
      - ``+test=config``
-     - passes (run R03)
+     - passes (runs R03, R16)
    * - SR-2
      - With an unconditional bank swap, a long detection stall lets the
        scorer overwrite a row of candidates that the sorter has not read.
@@ -172,7 +173,7 @@ Cases of a second review of the plan
      - The swap waits until the sorter has finished the other bank, and the
        scorer, array and sequencer stall meanwhile.
      - ``+test=stall``
-     - passes (run R03)
+     - passes (runs R03, R16)
    * - SR-3
      - After a bad template group, the next group accepted is not the one
        that the sequencer needs, so the row never completes.
@@ -181,7 +182,7 @@ Cases of a second review of the plan
        scored. A row-end token closes it, so ``det_tlast`` still appears, and
        the next row takes the newly marked set.
      - ``+test=templates``
-     - passes (run R03)
+     - passes (runs R03, R16)
    * - SR-4
      - A reset that asserts asynchronously reaches flip-flops that use it
        synchronously. A ring reset just before a write is launched can give
@@ -191,7 +192,7 @@ Cases of a second review of the plan
        asserts on a clock edge too. The held handshake address and data
        have no reset. Both are counted in the minimum reset length.
      - ``+test=resets``
-     - passes (run R03)
+     - passes (runs R03, R16)
    * - SR-5
      - A frame can start with half of a configuration update that takes two
        writes, and the half-scale frame of a picture can take an update
@@ -200,4 +201,4 @@ Cases of a second review of the plan
      - A COMMIT register arms the set, which is copied in one step and only
        at the first cell of a full-scale frame.
      - ``+test=config``, ``+test=ring``
-     - passes (run R03)
+     - passes (runs R03, R16)

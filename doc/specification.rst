@@ -669,7 +669,8 @@ drop, DRC and LVS. Its limits are those of this specification, including the
 throughput goal above. The Design review document gives the run that covers
 each finding and its status.
 
-The sign-off checks of the RTL passed in run R03.
+The sign-off checks of the RTL first passed in run R03. Run R16, ``make
+signoff`` on the frozen RTL and the release layout, gave these.
 
 .. list-table::
    :header-rows: 1
@@ -682,17 +683,18 @@ The sign-off checks of the RTL passed in run R03.
      - All pass, ``group_cycles`` 576
      - All pass, ``group_cycles`` at most 612
    * - Coverage, lines and branches
-     - 90% of each
+     - 99.65% and 98.92%
      - 90% of each
    * - Mutants drawn over all modules
-     - 29 of 30 caught
+     - 27 of 30 caught
      - 26 of 30
    * - Mutants in control logic
      - 19 of 20 caught
      - 14 of 20
 
-The two surviving mutants change no value that can reach an output. They
-are described in the Testbench document. The scan shift simulation, the four-state
-simulation after reset and the idle-to-load power ratio are not yet among the
-project's scripts and have not been run. The scan chains are traced and
-balanced in the layout instead.
+The four surviving mutants are described in the Testbench document, section
+Limits. Two are reasoned to reach no output, one is caught by the idle run's
+root gate check outside the sign-off list, and one, in the template buffer's
+look-ahead, is a listed miss. The scan shift simulation, the four-state
+simulation after reset, the root gate check and the idle-to-load power ratio
+(6.73%) passed in R16.

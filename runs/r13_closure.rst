@@ -158,3 +158,26 @@ swaps down to 0.007 nW/ps were kept while a candidate worth 232 nW/ps was refuse
 of slack on its path. The second round broke the margin and was undone whole. The keep loop's
 rounds stopped on their 10 ps guard band with candidates of 1.45 nW/ps left. What stops the
 stage is slack: the SS setup slack reached the 10 ps recovery margin (+10.02 ps).
+
+What holds the cells below RVT after recovery, by unit, from ``make recovery-record`` on R18's
+build (the same layout; its report is R15's line for line). LVT and SLVT cells::
+
+    unit                      LVT    SLVT      unit                      LVT    SLVT
+    u_array                 9,237   2,715      u_template_buffer         132     261
+    clock tree cells        1,900       0      u_suppress                 93      56
+    u_param_table             940     550      u_feature_in               82      36
+    top level: rebuffers      815      43      u_sequencer                80      11
+    u_sorter                  547     169      u_regs                     65      11
+    u_window                  256     448      u_scorer                   49      24
+    u_line_buffer             161      16      others                    293      55
+
+The clock tree's 1,900 buffers are LVT by rule: the stage leaves clock cells and clock gates in
+their flavour, so that the tree's latency and skew stay as built. Of the rest, seven in ten
+are in the correlation array, whose processing elements' product and sum registers end the
+worst paths at SS (``reports/recover_timing.rpt``: ten endpoints between +10.02 and +10.33
+ps, nine of them ``u_array...u_pe.product`` or ``sum``, one ``u_template_buffer.ready``). The
+parameter table, the sorter and the window hold most of the others; their paths were not read
+one by one here. The last keep round (``keep3`` above) tried no swap: by
+its estimate every remaining candidate, the best worth 1.45 nW/ps, would have taken its path
+under the 10 ps guard band. The guard band, which is the setup margin, is therefore what
+stops the stage, and not a lack of candidates.

@@ -9,7 +9,8 @@ long stalls, stream errors and resets. No requirement was eased. The
 status column names the run in which the covering tests and checks passed.
 Run R03 was the first sign-off of the RTL, in which all twelve testbench runs
 passed, and run R04 the first routed layout. Run R16, ``make signoff`` on the
-frozen RTL and the release layout, repeated every covering run and check.
+frozen RTL and the release layout, repeated every covering run and check, and
+run R18, the sign-off of release 1.0, repeated them again with the same results.
 
 Covering runs named ``+test=NAME`` are runs of the top-level testbench. The
 others are runs of the flow or of the project's own scripts.

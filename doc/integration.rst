@@ -11,9 +11,10 @@ no strap. Ports and stream formats are given in the Interface, sections
 Ports to Detection stream, the registers in its section Registers, and the
 floorplan in the Specification, section Floorplan.
 
-The layout figures below are those of run R15, the layout that the release
-sign-off run R16 built again unchanged, and each names the report or run that
-gave it.
+The layout figures below are those of run R15, the layout that the sign-off
+runs R16 and R18 built again unchanged, and each names the report or run that
+gave it. R18, from a clean checkout of commit 356ee8b, signed off the layout of
+release 1.0.
 
 
 Outline
@@ -560,7 +561,8 @@ Power and IR drop
 The figures are at TT (0.70 V, 25 C). Standard-cell power comes from the
 routed netlist with the activity of the testbench's runs. The SRAM macros
 have a typical view only, so every figure that includes them is an estimate.
-The figures are those of run R16, the release layout.
+The figures are those of run R16. R18 built the same layout again and gave
+the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -903,8 +905,10 @@ Not in the hand-off
 
 These items are not part of the hand-off or were not checked:
 
-* The block is not signed off. The open items are listed with the
-  sign-off configuration.
+* The sign-off of release 1.0 (run R18) rests on the estimates above, on
+  design rules checked in a sample of the die's windows, and on a layout
+  check that traces metal to the cells' pins without extracting devices.
+  The README's Release 1.0 section lists what is open.
 * Scan shift has no timing model, and the functional models time
   ``scan_out`` although the mode does not.
 * No RC corner is modelled, and the SPEF holds signal nets only.

@@ -669,8 +669,9 @@ drop, DRC and LVS. Its limits are those of this specification, including the
 throughput goal above. The Design review document gives the run that covers
 each finding and its status.
 
-The sign-off checks of the RTL first passed in run R03. Run R16, ``make
-signoff`` on the frozen RTL and the release layout, gave these.
+The sign-off checks of the RTL first passed in run R03. Runs R16 and R18,
+``make signoff`` on the frozen RTL and the release layout, gave these; R18
+signed off release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -697,4 +698,4 @@ Limits. Two are reasoned to reach no output, one is caught by the idle run's
 root gate check outside the sign-off list, and one, in the template buffer's
 look-ahead, is a listed miss. The scan shift simulation, the four-state
 simulation after reset, the root gate check and the idle-to-load power ratio
-(6.73%) passed in R16.
+(6.73%) passed in R16 and R18.

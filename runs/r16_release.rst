@@ -94,9 +94,75 @@ coverage, lines and branches    99.65 %, 98.92 %
 mutants, all and control        27 of 30 (90 %), 19 of 20 (95 %)
 ==============================  =======================================
 
-``runs/r16_timing.txt`` gives the worst slack, the insertion delay at the registers and the
+``runs/r18_timing.txt`` gives the worst slack, the insertion delay at the registers and the
 port paths' slack by interface for each mode and corner, from the sign-off run's own timing
-tables. The mutant survivors are the four that ``tb/README.rst`` lists.
+tables. It is written from R18's tables, which are R16's line for line. The mutant survivors are the four that ``tb/README.rst`` lists.
 
 The cause was the run's memory, not the layout. ``make signoff`` now gives the sign-off run
 four cores (``SIGNOFF_JOBS``, commit 928cc2b).
+
+R17: release run cut off
+------------------------
+
+R17 was ``signoff run signoff/tcd.toml --release -j 4`` on R16's build, after commit 928cc2b.
+The machine was shut down during it. Its log, read 47 minutes in, had 19 checks passed and
+the mutant, netlist simulation, routing, DRC, power, IR drop, RTL proof and goal checks still
+running. It gave no verdict, and its build was lost with the machine, so R18 started again from a clean
+checkout.
+
+R18: make signoff, clean and recorded
+-------------------------------------
+
+R18 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 356ee8b with an empty
+``build/``, alone on the machine. The flow took three minutes from RTL to GDS, the project
+scripts about 14, and the sign-off run 72 on four cores: 90 minutes from 11:46 to 13:16 UTC.
+It built R16's layout again, stage for stage: the same 85,709 cells, the same added cells by
+kind and hold buffers by class (``scripts/added_cells.py``), and the same recovery report
+(``make recovery-record``, run after it on its build). Every project script passed, with the
+lines of R16 but these::
+
+    early 90 s
+    equiv PASS in 31 s: build/tcd/final.v
+
+The sign-off run passed, the routing check among the rest, on four cores::
+
+    PASS  size         2 of 2      PASS  macros       11 of 11     PASS  equiv        6 of 6
+    PASS  placement    4 of 4      PASS  crossings    5 of 5       PASS  exceptions   3 of 3
+    PASS  design      14 of 14     PASS  parasitics   3 of 3       PASS  clocks      16 of 16
+    PASS  structure    7 of 7      PASS  electrical  13 of 13      PASS  constrained 19 of 19
+    PASS  grid         7 of 7      PASS  slack       45 of 45      PASS  sdc         21 of 21
+    PASS  coverage     3 of 3      PASS  corners     11 of 11      PASS  gatesim     24 of 24
+    PASS  bench       16 of 16     PASS  lvs          7 of 7       PASS  drc          3 of 3
+    PASS  mutants      2 of 2      PASS  rtl          7 of 7       PASS  power        4 of 4
+    PASS  ir           2 of 2      PASS  goals        2 of 2       PASS  routing      6 of 6
+    N/A   lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tcd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    project scripts and sign-off passed
+
+``record`` wrote its 18 figures to ``runs/signoff.csv``, which came out as committed from R16.
+``lock`` had no locked limits beside the clone to compare; in the project's checkout it passes
+on the same files. The run's notes that bear on what is checked:
+
+* drc: "the deck ran on 107 of the die's 532 windows; --seed draws others", and "71604
+  markers lie in 16 rules that stock blocks break too, and are not judged".
+* rtl: "not a full proof: 864 of 69596 compare points rest on 20000 random cycles"; rtl and
+  equiv compare only with ``scan_en`` at 0.
+* lvs: the kit has no LVS deck, so no device was extracted; the SRAM macros are black boxes
+  taken as their LEF pins, in drc too.
+* power: the activity comes from a run without cell delays, so glitch power is left out.
+
+R19: release run
+----------------
+
+R19 is ``signoff run signoff/tcd.toml --out build/signoff/tcd_release -j 4 --release`` on R18's
+build in the same clone, started right after R18 and alone on the machine but for a 20 s
+``make recovery-record``. It ran from 13:19 to 14:36 UTC (77 minutes) and signed off the
+release::
+
+    PASS  record      20 of 20 items passed
+    SIGNOFF PASS tcd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its other 27 checks passed with R18's item counts and figures. The record check held the
+build's 20 figures to ``runs/signoff.csv`` as R18 wrote it. The notes are R18's: DRC on 107 of
+the 532 windows, the same four mutant survivors, and 864 compare points of the RTL proof on
+random cycles. The release bars changed no result for this block.

@@ -24,14 +24,17 @@ R13    (tree)    1.5:1 die, chains by clock net  GDS                +10.2     0 
 R14    (tree)    SRAM clock chains               GDS                +10.1     0          +10.2     0         0      14,326
 R15    7b566cf   SRAM tap no later than mean     GDS                +10.0     0          +12.4     0         0      14,469
 R16    3f243c6   make signoff, clean, recorded   GDS                +10.9     0          +12.2     0         0      14,469
+R17    928cc2b   release run on R16, cut off     GDS                n/a       n/a        n/a       n/a       n/a    n/a
+R18    356ee8b   make signoff, clean, recorded   GDS                +10.9     0          +12.2     0         0      14,469
+R19    356ee8b   release run on R18              GDS                +10.9     0          +12.2     0         0      14,469
 =====  ========  ==============================  =================  ========  =========  ========  ========  =====  ===========
 
 R01 ran on the RTL just before its first commit, and R02 on b8847e7 itself. The records:
 r01_first_synthesis.rst (R01, R02's count and outline), r02_placed_timing.rst (R02 and the RTL
 fixes), r03_function.rst (R03), r05_signoff.rst (R04 to R06), r07_idle_recovery.rst (R07 to R12),
-r13_closure.rst (R13 to R15), r16_release.rst (R16 and the release run). R13 and R14 were built from the working tree on the way to
+r13_closure.rst (R13 to R15), r16_release.rst (R16 to R19). R13 and R14 were built from the working tree on the way to
 commit 7b566cf, with the flow differences that their record gives. The sign-off command's
 slack and electrical checks passed on R15 (setup +10.9 ps, hold +12.2 ps).
 From R08 on, "placed" timing is after setup repair at placement (+20.5 ps), and WNS and hold
 are the flow's own extracted figures after leakage recovery, except R11's, which are the
-sign-off command's.
+sign-off command's, and so are R16's, R18's and R19's.

@@ -1,17 +1,28 @@
-# Build of tcd from RTL to GDS
+# Build of tcd from RTL to GDS, for one speed grade
+# GRADE=tcd (the default) is release 1.0 at 1.5 GHz; GRADE=tcd_1g6 is the 1.6 GHz grade. Each grade has its own
+# build folder, functional SDC, sign-off configuration and flow settings (flow/grade_GRADE.mk, read after
+# flow/config.mk).
+GRADE ?= tcd
+GRADES := tcd tcd_1g6
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is not one of: $(GRADES))
+endif
 
 include flow/config.mk
+-include flow/grade_$(GRADE).mk
 include tools/tools.mk
 
 SHELL := /bin/bash
-BUILD ?= build/tcd
-EARLY_OUT ?= build/flow/early
+BUILD ?= build/$(GRADE)
+SIGNOFF_CONFIG := signoff/$(GRADE).toml
+DESIGN_JSON ?= design.json
+EARLY_OUT ?= build/flow/$(GRADE)/early
 RTL_FILES ?= rtl/tcd_pkg.sv $(filter-out rtl/tcd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 export DESIGN_TOP
 export RESULT_DIR := $(BUILD)
 export REPORT_DIR := $(BUILD)/reports
-export FUNC_SDC := constraints/tcd_func.sdc
+export FUNC_SDC := constraints/$(GRADE)_func.sdc
 export SHIFT_SDC := constraints/tcd_shift.sdc
 PYTHON_EXE ?= python3
 
@@ -44,7 +55,7 @@ synth:
 
 floorplan: synth
 	$(call stage,floorplan,flow/setup.tcl flow/scan_cells.tcl flow/floorplan.tcl $(BUILD)/synth/synth.v, \
-	  $(CORE_UTILIZATION) $(ASPECT_RATIO) $(CORE_MARGIN) $(LINE_BUFFER_STACK_HEIGHT) $(MACRO_HALO) \
+	  $(DIE_AREA) $(CORE_AREA) $(LINE_BUFFER_STACK_HEIGHT) $(MACRO_HALO) \
 	  $(MACRO_CHANNEL) $(TAP_DISTANCE) $(TAP_CELL) $(PIN_LAYER_HORIZONTAL) $(PIN_LAYER_VERTICAL), \
 	  SYNTH_NETLIST=$(BUILD)/synth/synth.v $(call run_layout,flow/floorplan.tcl), \
 	  $(BUILD)/2_floorplan.odb)
@@ -125,15 +136,14 @@ placed-checks: place
 checks:
 	@mkdir -p $(REPORT_DIR)
 	@status=0; \
-	start=$$(( $(UTILIZATION_START) - $(UTILIZATION_TOLERANCE) )); \
-	end=$$(( $(UTILIZATION_START) + $(UTILIZATION_TOLERANCE) )); \
+	start=$(UTILIZATION_PLACED_MIN); end=$(UTILIZATION_PLACED_MAX); \
 	for def in $(CHECK_DEFS); do \
 	  echo "== $$def"; \
 	  if [ $$def = $(BUILD)/final.def ]; then end=$(UTILIZATION_CEILING); fi; \
 	  $(CHECK_PYTHON) scripts/utilization.py $$def --min $$start --max $$end || status=1; \
 	  $(CHECK_PYTHON) scripts/scan_chains.py $$def --chains $(SCAN_CHAINS) --spread $(SCAN_SPREAD) || status=1; \
 	  $(CHECK_PYTHON) scripts/vt_shares.py $$def --max-slvt $(SLVT_CEILING) --min-rvt $(RVT_FLOOR) || status=1; \
-	  $(CHECK_PYTHON) scripts/floorplan_check.py $$def --halo $(MACRO_HALO) --aspect $(ASPECT_RATIO) --top-layer $(TOP_SIGNAL_LAYER) || status=1; \
+	  $(CHECK_PYTHON) scripts/floorplan_check.py $$def --halo $(MACRO_HALO) --aspect $(ASPECT_RATIO) --die $(DIE_AREA) --core $(CORE_AREA) --top-layer $(TOP_SIGNAL_LAYER) || status=1; \
 	done; \
 	for def in $(SKEW_DEFS); do \
 	  echo "== $$def"; \
@@ -146,8 +156,8 @@ checks:
 
 # Constraints and taps of the placed layout against the specification's limits
 early: place
-	$(call stage,early,signoff/tcd.toml signoff/tcd.limits.toml design.json $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/placed.def,, \
-	  signoff run signoff/tcd.toml --early $(BUILD)/placed.def --out $(EARLY_OUT), \
+	$(call stage,early,$(SIGNOFF_CONFIG) signoff/$(GRADE).limits.toml $(DESIGN_JSON) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/placed.def,, \
+	  signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(EARLY_OUT), \
 	  $(EARLY_OUT)/report.json)
 
 # Equivalence of the routed netlist, scan chains included, with the RTL
@@ -207,14 +217,14 @@ xprop-sim:
 
 # Runs of the bench outside the sign-off list: the root gates watched through the idle run, and the
 # template event queue held full while rows compute
-BENCH_EXTRA_DIR ?= build/bench_extra
+BENCH_EXTRA_DIR ?= build/bench_extra/$(GRADE)
 .PHONY: bench-extra
 bench-extra:
 	@mkdir -p $(BENCH_EXTRA_DIR)
 	@for file in $(RTL_FILES) tb/models/*.sv $(IDLE_POWER_BENCH) tb/tcd_gate_check.sv; do echo $$file; done \
 	  > $(BENCH_EXTRA_DIR)/files.f
 	@status=0; \
-	for run in idle:"+test=idle +gate_check" queue:"+test=queue"; do \
+	for run in idle:"+test=idle +gate_check $(BENCH_PLUSARGS)" queue:"+test=queue $(BENCH_PLUSARGS)"; do \
 	  name=$${run%%:*}; log=$(BENCH_EXTRA_DIR)/$$name.log; \
 	  $(call run_simulation,$(BENCH_EXTRA_DIR)/files.f,tcd_tb tcd_gate_check,$${run#*:}) > $$log 2>&1; \
 	  echo "exit $$?" >> $$log; \
@@ -225,7 +235,7 @@ bench-extra:
 	exit $$status
 
 # Every level from RTL to GDS, the project's own checks and the whole sign-off run
-SIGNOFF_OUT ?= build/signoff/tcd
+SIGNOFF_OUT ?= build/signoff/$(GRADE)
 # Cores of the sign-off run. With all 15, its routing check's tiles beside the other checks ran
 # out of the machine's 47 GB (R11, R16); four fit.
 SIGNOFF_JOBS ?= 4
@@ -235,7 +245,7 @@ SIGNOFF_ARGS ?=
 signoff: all
 	@status=0; \
 	$(MAKE) -k checks early equiv scan-sim xprop-sim bench-extra handoff liberty-check idle-power || status=1; \
-	signoff run signoff/tcd.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	if [ $$status -eq 0 ]; then echo "project scripts and sign-off passed"; else echo "make signoff FAILED"; fi; \
 	exit $$status
 
@@ -348,13 +358,13 @@ idle-power:
 	for run in idle:idle load:workload; do \
 	  window=$${run%%:*}; test=$${run#*:}; \
 	  rtl_log=$(IDLE_POWER_DIR)/rtl_$$window.log; gate_log=$(IDLE_POWER_DIR)/gate_$$window.log; \
-	  $(call run_simulation,$(IDLE_POWER_DIR)/rtl.f,tcd_tb tcd_gate_check,+test=$$test +gate_check) > $$rtl_log 2>&1; \
+	  $(call run_simulation,$(IDLE_POWER_DIR)/rtl.f,tcd_tb tcd_gate_check,+test=$$test +gate_check $(BENCH_PLUSARGS)) > $$rtl_log 2>&1; \
 	  echo "exit $$?" >> $$rtl_log; \
 	  span=$$($(CHECK_PYTHON) scripts/idle_power.py window $$rtl_log $$window) || { echo "$$span"; exit 1; }; \
 	  set -- $$span; start=$$1; end=$$2; \
 	  begin=$$SECONDS; \
 	  activity=$(IDLE_POWER_DIR)/$$window.saif; \
-	  $(call run_activity_simulation,$(IDLE_POWER_DIR)/gate.f,tcd_tb tcd_activity,+test=$$test +activity_end_ns=$$end,$$activity,tcd_tb.dut,$$start) \
+	  $(call run_activity_simulation,$(IDLE_POWER_DIR)/gate.f,tcd_tb tcd_activity,+test=$$test +activity_end_ns=$$end $(BENCH_PLUSARGS),$$activity,tcd_tb.dut,$$start) \
 	    > $$gate_log 2>&1; \
 	  echo "exit $$?" >> $$gate_log; \
 	  grep -q '^exit 0$$' $$gate_log || fail "netlist run of $$test stopped, see $$gate_log"; \
@@ -381,4 +391,17 @@ recovery-record: recover
 	    TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" $(call run_layout,scripts/recovery_record.tcl) \
 	    > $(BUILD)/logs/recovery_$$stage.log 2>&1 || { echo "recovery record of $$stage failed, see $(BUILD)/logs/recovery_$$stage.log"; exit 1; }; \
 	  cat $(REPORT_DIR)/recovery_$$stage.rpt; \
+	done
+
+# Setup endpoints of the functional mode by class of path, at placement, after the tree and at global routing
+# (scripts/gap_classes.tcl). GAP_LIMIT counts endpoints below that slack, in ps.
+GAP_LIMIT ?= 0
+.PHONY: gap-record
+gap-record: grt
+	@for stage in 5_place 6_cts 7_grt; do \
+	  guides=; [ $$stage = 7_grt ] && guides=$(BUILD)/route.guide; \
+	  GAP_DB=$(BUILD)/$$stage.odb GAP_GUIDES=$$guides GAP_LIMIT=$(GAP_LIMIT) GAP_REPORT=$(REPORT_DIR)/gap_$$stage.rpt \
+	    CORNERS="$(TIMING_CORNERS)" $(call run_layout,scripts/gap_classes.tcl) > $(BUILD)/logs/gap_$$stage.log 2>&1 \
+	    || { echo "gap record of $$stage failed, see $(BUILD)/logs/gap_$$stage.log"; exit 1; }; \
+	  cat $(REPORT_DIR)/gap_$$stage.rpt; \
 	done

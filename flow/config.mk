@@ -33,10 +33,12 @@ export CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
 export SYNTH_EFFORT := high
 
 # Floorplan
-export CORE_UTILIZATION := 62
-# Width over height of the die; the core lies inside it at the margin.
+# Die and core of release 1.0, the footprint of every grade, in um (x0 y0 x1 y1). They were solved from the
+# frozen RTL's area at 62% starting utilization, a 1.5:1 die and a 2.16 um margin, in whole rows and sites.
+export DIE_AREA := 0 0 276.642 184.410
+export CORE_AREA := 2.16 2.16 274.482 182.250
+# Width over height of the die
 export ASPECT_RATIO := 1.5
-export CORE_MARGIN := 2.16
 export LINE_BUFFER_STACK_HEIGHT := 176
 export MACRO_HALO := 2.16
 export MACRO_CHANNEL := 10.8
@@ -114,8 +116,9 @@ export RECOVERY_MIN_SWAPS := 50
 export FILL_CELLS := $(foreach suffix,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(suffix)))
 
 # Checks of the layout against the plan
-export UTILIZATION_START := 62
-export UTILIZATION_TOLERANCE := 2
+# Utilization of the placed layout, in percent: release 1.0 started at 62 within 2 points.
+export UTILIZATION_PLACED_MIN := 60
+export UTILIZATION_PLACED_MAX := 64
 # Ceiling for the routed layout, whose tree, hold and repair buffers come on top of the starting share
 export UTILIZATION_CEILING := 75
 export SCAN_CHAINS := 16

@@ -43,27 +43,25 @@ foreach unit [lsort [dict keys $unit_cells]] {
 puts $report [format "%-28s %8d %10.1f" total [tcl::mathop::+ {*}[dict values $unit_cells]] $cell_area]
 close $report
 
-# Die at the aspect ratio, in whole rows and sites, with the core inside it at the margin
-# The core takes the starting utilization, so the die height h solves (ratio h - 2 margin)(h - 2 margin) = core area.
+# Die and core at the coordinates of release 1.0, shared by every grade so that the SoC can place either one.
+# They were solved once from the frozen RTL's area at 62% starting utilization and a 1.5:1 die; utilization is
+# now a measured figure of each grade.
 set site [[$db findMaster $::env(TAP_CELL)] getSite]
-set site_width [expr {[$site getWidth] / double($micron)}]
-set row_height [expr {[$site getHeight] / double($micron)}]
-set ratio $::env(ASPECT_RATIO)
-set margin $::env(CORE_MARGIN)
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set die_height [expr {(($ratio + 1) * 2 * $margin + sqrt(pow(($ratio - 1) * 2 * $margin, 2) + 4 * $ratio * $core_area)) / (2 * $ratio)}]
-set core_height [expr {ceil(($die_height - 2 * $margin) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set core_width [expr {round(($ratio * $die_height - 2 * $margin) / $site_width) * $site_width}]
-initialize_floorplan -site [$site getName] \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+set die_box $::env(DIE_AREA)
+set core_box $::env(CORE_AREA)
+if {[llength $die_box] != 4 || [llength $core_box] != 4} {
+  error "DIE_AREA and CORE_AREA need four coordinates each"
+}
+set margin [lindex $core_box 0]
+set core_width [expr {[lindex $core_box 2] - [lindex $core_box 0]}]
+set core_height [expr {[lindex $core_box 3] - [lindex $core_box 1]}]
+initialize_floorplan -site [$site getName] -die_area $die_box -core_area $core_box
 
 set report [open $::env(REPORT_DIR)/floorplan.rpt w]
 puts $report [format "cell area (scan included) %.1f um2" $cell_area]
 puts $report [format "macro area %.1f um2" $macro_area]
 puts $report [format "core %.3f x %.3f um, %.1f um2" $core_width $core_height [expr {$core_width * $core_height}]]
-puts $report [format "die %.3f x %.3f um" [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
+puts $report [format "die %.3f x %.3f um" [expr {[lindex $die_box 2] - [lindex $die_box 0]}] [expr {[lindex $die_box 3] - [lindex $die_box 1]}]]
 puts $report [format "utilization %.2f %%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
@@ -157,7 +155,7 @@ close $report
 proc ports_like {pattern} {
   lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]
 }
-set die_width [expr {$core_width + 2 * $margin}]
+set die_width [expr {[lindex $die_box 2] - [lindex $die_box 0]}]
 set middle [expr {$die_width / 2}]
 set_io_pin_constraint -group -order -region left:* \
   -pin_names [concat feat_tvalid feat_tready feat_tlast [ports_like feat_tuser*] [ports_like feat_tdata*]]

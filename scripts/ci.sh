@@ -25,6 +25,7 @@ step() {
   fi
 }
 
+step grade_files python3 scripts/grade_files.py --check
 step model_check make model-check
 step bench_extra make bench-extra
 step function signoff run signoff/tcd.toml --only lock,design,bench,coverage,mutants --out "$out/function"
@@ -35,6 +36,10 @@ step scan_sim make scan-sim
 step xprop_sim make xprop-sim
 step layout signoff run signoff/tcd.toml --only placement,macros,grid,routing,slack --out "$out/layout"
 step equiv make equiv
+# The 1.6 GHz grade through placement and its early check
+step flow_1g6 make place GRADE=tcd_1g6
+step early_1g6 make early GRADE=tcd_1g6 EARLY_OUT="$out/early_1g6"
+step floorplan_1g6 make placed-checks GRADE=tcd_1g6
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,4 +1,4 @@
-"""Floorplan of a DEF against the plan: pin edges, macro orientation and halos, routing layers, die aspect."""
+"""Floorplan of a DEF against the plan: pin edges, macro orientation and halos, routing layers, die and core."""
 import argparse
 import fnmatch
 import sys
@@ -9,6 +9,10 @@ parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("--halo", type=float, required=True, help="um kept free of rows and cells around each macro")
 parser.add_argument("--aspect", type=float, required=True, help="die width over height")
+parser.add_argument("--die", type=float, nargs=4, required=True, metavar=("X0", "Y0", "X1", "Y1"),
+                    help="die box in um, which the DEF must give to the database unit")
+parser.add_argument("--core", type=float, nargs=4, required=True, metavar=("X0", "Y0", "X1", "Y1"),
+                    help="core box in um: the rows must lie inside it and reach each of its edges")
 parser.add_argument("--top-layer", required=True)
 arguments = parser.parse_args()
 
@@ -98,6 +102,17 @@ aspect = die_width / die_height
 if abs(die_width - arguments.aspect * die_height) > site_width + arguments.aspect * row_height:
     faults.append(f"die {die_width:.3f} x {die_height:.3f} um, aspect {aspect:.4f}, planned {arguments.aspect}"
                   f" within one site ({site_width:.3f} um) and one row ({row_height:.3f} um)")
+
+# Die at the planned coordinates, and rows that fill the core box to each edge
+planned_die = tuple(round(v * units) for v in arguments.die)
+if tuple(die) != planned_die:
+    faults.append(f"die ({', '.join(f'{v / units:.3f}' for v in die)}) um, planned "
+                  f"({', '.join(f'{v:.3f}' for v in arguments.die)})")
+planned_core = tuple(round(v * units) for v in arguments.core)
+row_box = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+if row_box != planned_core:
+    faults.append(f"rows span ({', '.join(f'{v / units:.3f}' for v in row_box)}) um, planned core "
+                  f"({', '.join(f'{v:.3f}' for v in arguments.core)})")
 
 routed = sum(1 for _, _, layers in nets if layers)
 print(f"pins {len(ports)}, macros {len(blocks)}, routed nets {routed}, die {die_width:.3f} x {die_height:.3f} um, "

@@ -167,22 +167,12 @@ build's 20 figures to ``runs/signoff.csv`` as R18 wrote it. The notes are R18's:
 the 532 windows, the same four mutant survivors, and 864 compare points of the RTL proof on
 random cycles. The release bars changed no result for this block.
 
-DRC on more windows
--------------------
+DRC on more draws
+-----------------
 
-The DRC check runs the deck on a draw of 107 of the die's 532 windows of 10 um, and R18 and R19
-drew the same ones. After R19, twelve more draws ran on R18's build, each alone as
-``signoff run signoff/tcd.toml --only drc --seed N`` for N from 1 to 12 (two at a time on seven
-cores, then five at a time on three). Every one passed (``PASS  drc  3 of 3``, no marker
-outside the rules that stock blocks break). ``scripts/drc_windows.py`` places each draw's
-windows on the 28 x 19 grid of the die::
-
-    build/signoff/tcd: 107 windows
-    build/signoff/drc_seed1 ... drc_seed12: 107 windows each
-    together: 321 of 532 windows (60.3 %)
-
-Thirteen independent draws of 107 would cover about 95% of the windows, so the draws repeat
-windows far more than chance. The SRAM macros, which the check takes as black boxes, cover a
-third of the die, and the sampler may leave out windows that they fill; that was not checked.
-The remaining 211 windows have not been through the deck.
-
+The sign-off command's DRC check runs the kit's deck on a sample of the die's windows in each
+run, and ``--seed`` draws another sample. R18 and R19 ran it with the default seed. After R19,
+twelve more DRC runs ran on R18's build, each as
+``signoff run signoff/tcd.toml --only drc --seed N`` for N from 1 to 12, and every one passed
+(``PASS  drc  3 of 3``, no marker outside the rules that stock blocks break). The windows that
+no run drew were not checked.

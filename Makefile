@@ -54,8 +54,8 @@ synth:
 	  $(BUILD)/synth/synth.v)
 
 floorplan: synth
-	$(call stage,floorplan,flow/setup.tcl flow/scan_cells.tcl flow/floorplan.tcl $(BUILD)/synth/synth.v, \
-	  $(DIE_AREA) $(CORE_AREA) $(LINE_BUFFER_STACK_HEIGHT) $(MACRO_HALO) \
+	$(call stage,floorplan,flow/setup.tcl flow/scan_cells.tcl flow/floorplan.tcl $(BUILD)/synth/synth.v $(PIN_FOOTPRINT), \
+	  $(DIE_AREA) $(CORE_AREA) $(PIN_FOOTPRINT) $(LINE_BUFFER_STACK_HEIGHT) $(MACRO_HALO) \
 	  $(MACRO_CHANNEL) $(TAP_DISTANCE) $(TAP_CELL) $(PIN_LAYER_HORIZONTAL) $(PIN_LAYER_VERTICAL), \
 	  SYNTH_NETLIST=$(BUILD)/synth/synth.v $(call run_layout,flow/floorplan.tcl), \
 	  $(BUILD)/2_floorplan.odb)
@@ -73,7 +73,7 @@ pdn: scan
 
 place: pdn
 	$(call stage,place,flow/setup.tcl flow/rc.tcl flow/place.tcl flow/stitch.tcl $(FUNC_SDC) $(BUILD)/4_pdn.odb, \
-	  $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(MACRO_CHANNEL_BLOCKAGE) $(PORT_BUFFER_CELL) $(LAYOUT_DONT_USE_CELLS) $(PLACE_DONT_USE_CELLS) $(LOCKUP_CELL) $(SCAN_RING_CHAIN) $(CTS_SINK_CLUSTER_SIZE), \
+	  $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(SETUP_MARGIN) $(MACRO_CHANNEL_BLOCKAGE) $(PORT_BUFFER_CELL) $(LAYOUT_DONT_USE_CELLS) $(PLACE_DONT_USE_CELLS) $(LOCKUP_CELL) $(SCAN_RING_CHAIN) $(CTS_SINK_CLUSTER_SIZE), \
 	  $(call run_layout,flow/place.tcl), \
 	  $(BUILD)/5_place.odb $(BUILD)/placed.def $(REPORT_DIR)/scan_chains.rpt)
 
@@ -86,7 +86,7 @@ cts: place
 
 grt: cts
 	$(call stage,grt,flow/setup.tcl flow/rc.tcl flow/timing.tcl flow/grt.tcl $(FUNC_SDC) $(BUILD)/6_cts.odb, \
-	  $(TIMING_CORNERS) $(FAST_LIB_FILES) $(CLOCK_WIRE_LAYER) $(ROUTE_LAYER_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LAYOUT_DONT_USE_CELLS), \
+	  $(TIMING_CORNERS) $(FAST_LIB_FILES) $(CLOCK_WIRE_LAYER) $(ROUTE_LAYER_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SCAN_ENABLE_REPAIR) $(LAYOUT_DONT_USE_CELLS), \
 	  CORNERS="$(TIMING_CORNERS)" $(call run_layout,flow/grt.tcl), \
 	  $(BUILD)/7_grt.odb $(BUILD)/route.guide)
 
@@ -253,6 +253,8 @@ signoff: all
 # Each timing model is written in a session with its corner alone, because with several corners loaded
 # the faster models take parts of the slow corner's timing.
 export HANDOFF_DIR := $(BUILD)/handoff
+# Die size and pins of release 1.0's abstract, which every grade's abstract must give (scripts/lef_footprint.py)
+FOOTPRINT := flow/tcd_footprint.txt
 
 .PHONY: handoff handoff-layout handoff-slow handoff-typical handoff-fast handoff-files
 handoff: handoff-layout handoff-slow handoff-typical handoff-fast handoff-files
@@ -260,7 +262,9 @@ handoff: handoff-layout handoff-slow handoff-typical handoff-fast handoff-files
 	  --netlist $(HANDOFF_DIR)/$(DESIGN_TOP).v --clocks $(HANDOFF_CLOCKS) --untimed $(HANDOFF_UNTIMED_PORTS) \
 	  --supply-layer $(SUPPLY_PIN_LAYER) --blocked-layers M1-$(TOP_SIGNAL_LAYER) \
 	  $(foreach corner,slow typical fast,$(corner)=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib) \
-	  > $(REPORT_DIR)/handoff_check.rpt; status=$$?; cat $(REPORT_DIR)/handoff_check.rpt; exit $$status
+	  > $(REPORT_DIR)/handoff_check.rpt; status=$$?; cat $(REPORT_DIR)/handoff_check.rpt; \
+	$(CHECK_PYTHON) scripts/lef_footprint.py compare $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(FOOTPRINT) \
+	  > $(REPORT_DIR)/footprint_check.rpt || status=1; cat $(REPORT_DIR)/footprint_check.rpt; exit $$status
 
 handoff-layout: fill
 	@mkdir -p $(HANDOFF_DIR)

@@ -87,6 +87,10 @@ export SRAM_CLOCK_SPACING := 50
 export SETUP_MARGIN := 5
 export HOLD_MARGIN := 10
 
+# Repair of the scan_en tree's slew and capacitance after global routing, with scan_en free (1) or not (0).
+# Release 1.0's tree met sign-off's slew limits without it, and turning it on changes that layout.
+export SCAN_ENABLE_REPAIR := 0
+
 # Global and detailed routing
 # At 0.10 one gcell beside the line buffer's read mux ran one track over the reduced capacity while the
 # layer still had free tracks, and the detailed router needs little reserve on this block.

@@ -157,18 +157,53 @@ proc ports_like {pattern} {
 }
 set die_width [expr {[lindex $die_box 2] - [lindex $die_box 0]}]
 set middle [expr {$die_width / 2}]
-set_io_pin_constraint -group -order -region left:* \
-  -pin_names [concat feat_tvalid feat_tready feat_tlast [ports_like feat_tuser*] [ports_like feat_tdata*]]
-set_io_pin_constraint -group -order -region top:* \
-  -pin_names [concat tmpl_tvalid tmpl_tready tmpl_tlast [ports_like tmpl_tuser*] [ports_like tmpl_tdata*]]
-set_io_pin_constraint -group -order -region right:* \
-  -pin_names [concat det_tvalid det_tready det_tlast [ports_like det_tdata*]]
-set_io_pin_constraint -group -region bottom:[expr {$middle - 4}]-[expr {$middle + 4}] -pin_names {clk rst_n}
-set_io_pin_constraint -group -order -region bottom:[expr {$middle + 8}]-[expr {$die_width - 10}] \
-  -pin_names [concat ring_clk ring_rst_n ring_in_valid [ports_like ring_in_data*] ring_out_valid [ports_like ring_out_data*]]
-set_io_pin_constraint -group -order -region bottom:10-[expr {$middle - 8}] \
-  -pin_names [concat scan_en [ports_like scan_in*] [ports_like scan_out*]]
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -corner_avoidance 5
+if {[info exists ::env(PIN_FOOTPRINT)] && $::env(PIN_FOOTPRINT) ne ""} {
+  # Each signal pin at its shape in release 1.0's footprint, so that another grade's netlist keeps the pins
+  # where the SoC expects them
+  set source [open $::env(PIN_FOOTPRINT)]
+  set tech [$db getTech]
+  set placed {}
+  foreach line [split [read $source] \n] {
+    if {![regexp {^pin (\S+) (M[0-9]) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+)$} $line -> name layer x0 y0 x1 y1]} {
+      continue
+    }
+    if {$name in {VDD VSS}} {
+      continue
+    }
+    # The shape is drawn as given, to the database unit; place_pin would centre it, and a shape of an odd number
+    # of units then moves by one.
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "$::env(PIN_FOOTPRINT) names pin $name, which the netlist does not have"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $micron)}}]
+    $bpin setPlacementStatus PLACED
+    lappend placed $name
+  }
+  close $source
+  foreach port [get_ports *] {
+    if {[get_full_name $port] ni $placed} {
+      error "port [get_full_name $port] has no pin in $::env(PIN_FOOTPRINT)"
+    }
+  }
+} else {
+  set_io_pin_constraint -group -order -region left:* \
+    -pin_names [concat feat_tvalid feat_tready feat_tlast [ports_like feat_tuser*] [ports_like feat_tdata*]]
+  set_io_pin_constraint -group -order -region top:* \
+    -pin_names [concat tmpl_tvalid tmpl_tready tmpl_tlast [ports_like tmpl_tuser*] [ports_like tmpl_tdata*]]
+  set_io_pin_constraint -group -order -region right:* \
+    -pin_names [concat det_tvalid det_tready det_tlast [ports_like det_tdata*]]
+  set_io_pin_constraint -group -region bottom:[expr {$middle - 4}]-[expr {$middle + 4}] -pin_names {clk rst_n}
+  set_io_pin_constraint -group -order -region bottom:[expr {$middle + 8}]-[expr {$die_width - 10}] \
+    -pin_names [concat ring_clk ring_rst_n ring_in_valid [ports_like ring_in_data*] ring_out_valid [ports_like ring_out_data*]]
+  set_io_pin_constraint -group -order -region bottom:10-[expr {$middle - 8}] \
+    -pin_names [concat scan_en [ports_like scan_in*] [ports_like scan_out*]]
+  place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -corner_avoidance 5
+}
 
 # Taps and row keep-outs around the macros
 tapcell -distance $::env(TAP_DISTANCE) \

@@ -6,5 +6,20 @@ DESIGN_JSON := design_tcd_1g6.json
 export UTILIZATION_PLACED_MIN := 55
 export UTILIZATION_PLACED_MAX := 70
 
-# The bench's core clock at the grade's period, for the idle and load runs
-export BENCH_PLUSARGS := +period_ns=0.625
+# The bench's core clock for the idle and load runs: 624 ps. The bench runs at 1 ps resolution, and at 624 ps, unlike
+# 625 or 626, no core edge ever meets a ring_clk edge (scripts/grade_files.py). At 0.625 the netlist run began the load
+# window 26 ns after the RTL run, and the idle power check stopped there.
+export BENCH_PLUSARGS := +period_ns=0.624
+
+# Slew and capacitance on the scan_en tree are repaired with scan_en free, after global routing. Setup repair at
+# 10 ps left 44 SE pins at up to 472 ps of slew at SS, which the functional mode, with scan_en held at 0, hides.
+export SCAN_ENABLE_REPAIR := 1
+
+# Setup repair keeps 10 ps in hand at every stage instead of 5. At 5 the routed layout ended at +4.2 ps (flow timer)
+# and +4.6 ps at sign-off, on PE sums and products; at 10 it ends at +10.0 ps after recovery, for 2.2 uW more
+# TT leakage (runs/r20_grade_1g6.rst).
+export SETUP_MARGIN := 10
+
+# Signal pins at release 1.0's shapes (the footprint that scripts/lef_footprint.py wrote from its abstract), since
+# placing pins by this grade's netlist moved the detection pins by up to 22 um
+export PIN_FOOTPRINT := flow/tcd_footprint.txt

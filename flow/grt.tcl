@@ -33,6 +33,11 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # Hold is repaired with scan_en free, so that the shift paths between neighbours in a chain get their delay here too.
 # Setup is left to the functional mode, because the scan ports' functional budgets do not apply while shifting.
 unset_case_analysis [get_ports scan_en]
+# With scan_en held at 0 the timer gives its tree no slew. Where SCAN_ENABLE_REPAIR is 1, slew and capacitance on
+# that tree are repaired here, as sign-off's checks of both modes see them.
+if {$::env(SCAN_ENABLE_REPAIR)} {
+  repair_design
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 

@@ -20,7 +20,6 @@ read_db $::env(GAP_DB)
 if {![regexp {5_place} $::env(GAP_DB)]} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(FUNC_SDC)
 source flow/rc.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -35,6 +34,9 @@ if {[regexp {8_[a-z]+\.odb$} $::env(GAP_DB)]} {
   estimate_parasitics -placement
   set wires "placement estimate"
 }
+# The port budgets hang on a register clock pin near the mean arrival, chosen as the SDC is read, so it is read
+# once the wires are known, as sign-off reads it.
+read_sdc $::env(FUNC_SDC)
 
 # class, start pattern, end pattern (string match on the pin or port name; * is any)
 set classes {
@@ -65,7 +67,8 @@ proc class_of {start end} {
   return "other:$unit"
 }
 
-set limit [expr {$::env(GAP_LIMIT) * 1e-12}]
+# The timer takes the limit in the libraries' unit (ps) and gives slacks in seconds.
+set limit $::env(GAP_LIMIT)
 set ends [find_timing_paths -path_delay max -scenes slow -slack_max $limit \
   -group_path_count 1000000 -endpoint_path_count 1]
 set count [dict create]

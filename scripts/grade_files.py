@@ -14,8 +14,11 @@ import re
 import sys
 
 GRADES = {
-    # name: core period in ps, and what the grade is
-    "tcd_1g6": (625.0, "the 1.6 GHz speed grade"),
+    # name: core period in ps, what the grade is, and the bench's core period in ns. The bench runs at 1 ps
+    # resolution, so a half period of 312.5 ps can't be given; at 624 ps no core edge ever meets a ring_clk edge
+    # (those lie at 1370 + 2500 m ps, and 312 k never equals that, since 312 k is a multiple of 4 and
+    # 1370 + 2500 m is not), so the RTL and the netlist runs can't take a crossing on different edges.
+    "tcd_1g6": (625.0, "the 1.6 GHz speed grade", 0.624),
 }
 BASE_SDC = "constraints/tcd_func.sdc"
 BASE_JSON = "design.json"
@@ -61,7 +64,7 @@ def grade_sdc(text, grade, period):
     return text
 
 
-def grade_json(text, grade, period):
+def grade_json(text, grade, period, bench_period):
     design = json.loads(text)
     clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]
     if len(clocks) != 1 or design["flow"]["sdc"] != [BASE_SDC]:
@@ -70,7 +73,7 @@ def grade_json(text, grade, period):
     clocks[0]["target_ns"] = round(period / 1000, 5)
     design["flow"]["sdc"] = [f"constraints/{grade}_func.sdc"]
     # The bench's clock follows the grade's period (its plusarg period_ns), so activity and power are at that clock.
-    design["bench"]["plusargs"] = [f"{args} +period_ns={period / 1000:g}" for args in design["bench"]["plusargs"]]
+    design["bench"]["plusargs"] = [f"{args} +period_ns={bench_period:g}" for args in design["bench"]["plusargs"]]
     return json.dumps(design, indent=2) + "\n"
 
 
@@ -83,10 +86,10 @@ def main():
     with open(BASE_JSON) as source:
         base_json = source.read()
     status = 0
-    for grade, (period, _) in GRADES.items():
+    for grade, (period, _, bench_period) in GRADES.items():
         try:
             outputs = {f"constraints/{grade}_func.sdc": grade_sdc(base_sdc, grade, period),
-                       f"design_{grade}.json": grade_json(base_json, grade, period)}
+                       f"design_{grade}.json": grade_json(base_json, grade, period, bench_period)}
         except (ValueError, KeyError) as error:
             print(f"grade files FAIL: {error}")
             return 1

@@ -13,7 +13,7 @@ arguments = parser.parse_args()
 
 SCAN_FLOP = re.compile(r"^SDF")
 # Cells that the shift path may pass: buffers, inverter pairs, hold buffers and the lockup latch
-PASS_THROUGH = re.compile(r"^(BUF|HB|INV|DLL)")
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV|DLL)")
 INPUTS = {"A", "D"}
 OUTPUTS = {"Y", "Q", "QN"}
 

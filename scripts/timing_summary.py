@@ -1,5 +1,5 @@
 """Timing summary of a sign-off run's timing tables, for each mode and corner: worst slack, port
-paths by interface, and the clock insertion delay at the registers."""
+paths by interface, the worst register-to-register paths, and the clock insertion delay at the registers."""
 import argparse
 import pathlib
 import sys
@@ -25,6 +25,7 @@ def read_table(path):
     worst = {}
     sinks = defaultdict(list)
     ports = defaultdict(dict)
+    registers = {}
     with open(path) as source:
         for number, line in enumerate(source, 1):
             fields = line.rstrip("\n").split("\t")
@@ -39,6 +40,10 @@ def read_table(path):
                 if len(fields) < 7:
                     raise SummaryError(f"{path}:{number}: unparsed slack line")
                 slack = float(fields[4])
+                # A path between two register pins is register to register, and the worst of those is kept with its ends.
+                if "/" in fields[5] and "/" in fields[6]:
+                    if fields[2] not in registers or slack < registers[fields[2]][0]:
+                        registers[fields[2]] = (slack, fields[6], fields[5])
                 for pin in (fields[5], fields[6]):
                     group = interface(pin)
                     if group is None:
@@ -49,7 +54,7 @@ def read_table(path):
         raise SummaryError(f"{path}: no worst slack lines")
     if not sinks:
         raise SummaryError(f"{path}: no clock sinks")
-    return worst, sinks, ports
+    return worst, sinks, ports, registers
 
 
 def main():
@@ -69,7 +74,7 @@ def main():
     print("Worst slack and clock insertion delay, ps")
     print(f"{'mode':<6} {'corner':<6} {'setup':>8} {'hold':>8}  {'clock':<9} {'registers':>9} "
           f"{'insertion':>15} {'skew':>6}")
-    for (mode, corner), (worst, sinks, _) in tables.items():
+    for (mode, corner), (worst, sinks, _, _) in tables.items():
         first = True
         for clock in sorted(sinks):
             registers = sinks[clock]
@@ -81,9 +86,9 @@ def main():
             print(f"{head}  {clock:<9} {len(registers):9d} {span:>15} {skew:>6}")
     print()
     print("Worst slack of port paths by interface, ps (setup / hold)")
-    groups = sorted({group for _, _, ports in tables.values() for group, _ in ports})
+    groups = sorted({group for _, _, ports, _ in tables.values() for group, _ in ports})
     print(f"{'mode':<6} {'corner':<6} " + " ".join(f"{group:>15}" for group in groups))
-    for (mode, corner), (_, _, ports) in tables.items():
+    for (mode, corner), (_, _, ports, _) in tables.items():
         cells = []
         for group in groups:
             setup = ports.get((group, "setup"))
@@ -92,6 +97,15 @@ def main():
             text += " / " + (f"{hold * 1e3:.1f}" if hold is not None else "-")
             cells.append(f"{text:>15}")
         print(f"{mode:<6} {corner:<6} " + " ".join(cells))
+    print()
+    print("Worst register-to-register paths, ps")
+    for (mode, corner), (_, _, _, registers) in tables.items():
+        for check in ("setup", "hold"):
+            if check not in registers:
+                print(f"timing summary FAIL: {mode} {corner} has no register-to-register {check} path")
+                return 1
+            slack, start, end = registers[check]
+            print(f"{mode:<6} {corner:<6} {check:<5} {slack * 1e3:8.1f}  {start} -> {end}")
     return 0
 
 

@@ -583,6 +583,103 @@ kept and of the best refused are not equal at that point, which the record of
 each layout shows.
 
 
+Speed grade at 1.6 GHz
+======================
+
+The block has two speed grades, built from one repository and one flow. The
+grade ``tcd`` is release 1.0, with ``clk`` at 1.5 GHz (666.67 ps) at SS
+0.63 V 100 C. The grade ``tcd_1g6`` runs ``clk`` at 1.6 GHz (625 ps) at the
+same corner, for the SoC's faster grade. At 576 cycles a pass, 1.6 GHz is
+13.5% above the 1.410 GHz that the throughput needs (section Throughput), so
+a pass may take up to 653 cycles there, and the goal of 612 cycles a pass
+stays as it is. Everything not listed below is the same in both grades: R = 9,
+the modes and clock names, uncertainties and derates, the ring at 200 MHz,
+scan shift at 100 MHz in 16 chains within 5%, the 3% static drop limit, idle
+at most 15% of load, at most 35% SLVT and at least 30% RVT after recovery,
+and hold met at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``tcd`` (release 1.0)
+     - ``tcd_1g6``
+     - Why
+   * - Core clock period
+     - 666.67 ps
+     - 625.0 ps
+     - The grade's clock.
+   * - Port budgets outside the block (feature, template, detection; ring)
+     - 267, 333, 300 ps; 2.5 ns
+     - the same
+     - They are the extractor's, the NoC's and the detection sink's delays,
+       which do not shrink when the block runs faster. The block's own share
+       of a period falls from 400, 334 and 367 ps to 358, 292 and 325 ps.
+   * - Scan inputs and outputs in the functional mode
+     - 333 ps (half a period)
+     - 312.5 ps (half a period)
+     - The shift mode gives them half of its own period, and the functional
+       mode keeps the same share of the core period.
+   * - set_max_delay of the clock crossings and of ``rst_n``
+     - 666.67 ps
+     - 625 ps
+     - The handshake holds its data for one core period of the receiving
+       side, so the bound is one core period; kept at 666.67 ps it would be
+       41.7 ps longer than what the handshake rests on.
+   * - Assumed macro power for the drop analysis
+     - 5 and 3 mW
+     - 5.333 and 3.2 mW
+     - Dynamic power of a macro scales with its clock: 5 x 1.6 / 1.5 and
+       3 x 1.6 / 1.5.
+   * - Skew budget of ``clk``
+     - 66.7 ps
+     - 62.5 ps
+     - 10% of the period, as derived in section Clock skew: each stage keeps
+       625 - 20 - 62.5 = 542.5 ps, and a hold path asks for at most
+       62.5 + 8 + 10 = 80.5 ps of added delay.
+   * - Die and core
+     - 276.642 x 184.410 um, core 272.322 x 180.090 um
+     - the same coordinates
+     - The SoC places either grade in one footprint. Both grades take the
+       die and core from these coordinates instead of solving them from the
+       synthesized area, so utilization is a measured figure of each grade.
+   * - Pins
+     - placed by interface on their edges (section Pin sides)
+     - at release 1.0's shapes
+     - The abstract must give release 1.0's footprint. Pins placed by the
+       grade's own netlist moved the detection pins by up to 22 um, so the
+       grade draws each signal pin from release 1.0's footprint
+       (``flow/tcd_footprint.txt``).
+
+The functional SDC of the grade (``constraints/tcd_1g6_func.sdc``) and its
+design description are generated from those of ``tcd`` by
+``scripts/grade_files.py``, which changes only the lines that follow the
+period and fails if one of them is not found exactly once.
+
+The flow of the grade differs from that of ``tcd`` in three settings
+(``flow/grade_tcd_1g6.mk``); ``tcd`` keeps its own, so that it still builds
+the layout of release 1.0:
+
+* Timing repair keeps 10 ps of setup slack in hand at every stage instead of
+  5 ps. At 5 ps the routed grade ended at +4.2 ps by the flow's timer and
+  +4.6 ps at sign-off; at 10 ps it ends at +10 ps after leakage recovery,
+  as release 1.0 does.
+* Slew and capacitance on the ``scan_en`` tree are repaired after global
+  routing with ``scan_en`` free. In the functional mode ``scan_en`` is held
+  at 0 and the timer gives its tree no slew; with the 10 ps repair margin,
+  44 scan-enable pins were left at up to 472 ps of slew at SS.
+* The signal pins are drawn from release 1.0's footprint.
+
+The bench runs the grade's core clock at 624 ps. The bench resolves 1 ps,
+so 625 ps can't be given (a half period of 312.5 ps), and at 624 ps no core
+clock edge ever meets a ``ring_clk`` edge, which lies at 1,370 + 2,500 m ps.
+At the rounded 625 ps the netlist run of the workload began its load window
+26 ns after the RTL run, and the idle power check, which needs both runs to
+agree on the window, stopped there.
+
+No RTL change was made for the grade: the flow closes it on the frozen RTL.
+
+
 Verification
 ============
 

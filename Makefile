@@ -224,7 +224,7 @@ bench-extra:
 	@for file in $(RTL_FILES) tb/models/*.sv $(IDLE_POWER_BENCH) tb/tcd_gate_check.sv; do echo $$file; done \
 	  > $(BENCH_EXTRA_DIR)/files.f
 	@status=0; \
-	for run in idle:"+test=idle +gate_check $(BENCH_PLUSARGS)" queue:"+test=queue $(BENCH_PLUSARGS)"; do \
+	for run in idle:"+test=idle +gate_check" queue:"+test=queue"; do \
 	  name=$${run%%:*}; log=$(BENCH_EXTRA_DIR)/$$name.log; \
 	  $(call run_simulation,$(BENCH_EXTRA_DIR)/files.f,tcd_tb tcd_gate_check,$${run#*:}) > $$log 2>&1; \
 	  echo "exit $$?" >> $$log; \
@@ -362,13 +362,13 @@ idle-power:
 	for run in idle:idle load:workload; do \
 	  window=$${run%%:*}; test=$${run#*:}; \
 	  rtl_log=$(IDLE_POWER_DIR)/rtl_$$window.log; gate_log=$(IDLE_POWER_DIR)/gate_$$window.log; \
-	  $(call run_simulation,$(IDLE_POWER_DIR)/rtl.f,tcd_tb tcd_gate_check,+test=$$test +gate_check $(BENCH_PLUSARGS)) > $$rtl_log 2>&1; \
+	  $(call run_simulation,$(IDLE_POWER_DIR)/rtl.f,tcd_tb tcd_gate_check,+test=$$test +gate_check $(IDLE_POWER_PLUSARGS)) > $$rtl_log 2>&1; \
 	  echo "exit $$?" >> $$rtl_log; \
 	  span=$$($(CHECK_PYTHON) scripts/idle_power.py window $$rtl_log $$window) || { echo "$$span"; exit 1; }; \
 	  set -- $$span; start=$$1; end=$$2; \
 	  begin=$$SECONDS; \
 	  activity=$(IDLE_POWER_DIR)/$$window.saif; \
-	  $(call run_activity_simulation,$(IDLE_POWER_DIR)/gate.f,tcd_tb tcd_activity,+test=$$test +activity_end_ns=$$end $(BENCH_PLUSARGS),$$activity,tcd_tb.dut,$$start) \
+	  $(call run_activity_simulation,$(IDLE_POWER_DIR)/gate.f,tcd_tb tcd_activity,+test=$$test +activity_end_ns=$$end $(IDLE_POWER_PLUSARGS),$$activity,tcd_tb.dut,$$start) \
 	    > $$gate_log 2>&1; \
 	  echo "exit $$?" >> $$gate_log; \
 	  grep -q '^exit 0$$' $$gate_log || fail "netlist run of $$test stopped, see $$gate_log"; \

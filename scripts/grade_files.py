@@ -14,10 +14,9 @@ import re
 import sys
 
 GRADES = {
-    # name: core period in ps, what the grade is, and the bench's core period in ns. The bench runs at 1 ps
-    # resolution, so a half period of 312.5 ps can't be given; at 624 ps no core edge ever meets a ring_clk edge
-    # (those lie at 1370 + 2500 m ps, and 312 k never equals that, since 312 k is a multiple of 4 and
-    # 1370 + 2500 m is not), so the RTL and the netlist runs can't take a crossing on different edges.
+    # name: core period in ps, what the grade is, and the core period in ns of the sign-off command's bench runs.
+    # The bench resolves 1 ps, so a half period of 312.5 ps can't be given, and 624 ps is the nearest period of
+    # whole picoseconds a half that is not slower than the grade's.
     "tcd_1g6": (625.0, "the 1.6 GHz speed grade", 0.624),
 }
 BASE_SDC = "constraints/tcd_func.sdc"

@@ -23,6 +23,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set clock_period [sta::time_ui_sta [get_property [get_clocks clk] period]]
+# Activity is given per cycle of clk. Where the bench ran clk at another period (IDLE_BENCH_PERIOD_NS), the
+# toggles are counted per cycle of the bench's clock, and the analysis then takes them at the SDC's period.
+set cycle_period $clock_period
+if {[info exists ::env(IDLE_BENCH_PERIOD_NS)] && $::env(IDLE_BENCH_PERIOD_NS) ne ""} {
+  set cycle_period [expr {$::env(IDLE_BENCH_PERIOD_NS) * 1e-9}]
+}
+puts [format "clk period %.2f ps in the SDC, activity per cycle of %.2f ps" [expr {$clock_period * 1e12}] [expr {$cycle_period * 1e12}]]
 set design_nets 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
@@ -130,7 +137,7 @@ foreach window {idle load} variable {IDLE_ACTIVITY LOAD_ACTIVITY} {
   unset_power_activity -pins $design_pins
   unset_power_activity -input_ports [all_inputs -no_clocks]
   read_saif -scope $scope $path
-  set figures [annotate_nets $path $scope $clock_period]
+  set figures [annotate_nets $path $scope $cycle_period]
 
   set annotation [report_string report_activity_annotation]
   if {![regexp -line {^\s*unannotated\s+(\d+)\s*$} $annotation -> unannotated]} {

@@ -203,3 +203,91 @@ Cases of a second review of the plan
        at the first cell of a full-scale frame.
      - ``+test=config``, ``+test=ring``
      - passes (runs R03, R16)
+
+
+Review of the 1.6 GHz grade's plan
+==================================
+
+A review of the plan for the grade ``tcd_1g6`` (specification, section Speed
+grade at 1.6 GHz) took it through the SoC's port budgets, the constraints
+that follow the period, the frozen RTL, the locked bench and the footprint.
+The status column names the runs in which the covering checks passed; the
+runs are listed in ``runs/runs.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - SG-1
+     - Port budgets scaled with the period (250, 312.5 and 281.25 ps) give
+       the block 17 to 21 ps that the SoC cannot give, since the
+       extractor's and the NoC's delays do not shrink when the block runs
+       faster.
+     - High
+     - The grade keeps 267, 333 and 300 ps outside the block, and 2.5 ns on
+       the ring, so the block's share shrinks to 358, 292 and 325 ps. The
+       generated SDC leaves those lines as they are.
+     - The sign-off sdc and slack checks of ``tcd_1g6``, which hold the
+       SDC's budgets to the grade's locked limits; ``scripts/grade_files.py
+       --check`` (a CI step)
+     - passes (run R22)
+   * - SG-2
+     - The functional SDC bounds the crossings and the core reset with
+       set_max_delay 666.67; kept at 1.6 GHz they are 41.7 ps longer than
+       the one core period that the handshake rests on.
+     - Medium
+     - Every such bound, and the scan ports' half period, follows the
+       grade's period (625 and 312.5 ps). ``scripts/grade_files.py`` changes
+       exactly those lines of the SDC of ``tcd`` and fails if 666.67 or a
+       scan budget of 333 is left.
+     - The grade's SDC (``constraints/tcd_1g6_func.sdc``), read for it, and
+       the sign-off exceptions and constrained checks of ``tcd_1g6``
+     - passes (run R22)
+   * - SG-3
+     - An RTL change made for the faster grade and shared by both grades
+       makes ``tcd`` stop building the layout of release 1.0.
+     - High
+     - No RTL change was needed: the flow closes the grade on the frozen
+       RTL. The grade's flow settings stand in ``flow/grade_tcd_1g6.mk``,
+       and ``tcd`` keeps its own. ``GRADE=tcd`` rebuilds release 1.0's
+       synthesized netlist, placed DEF and final DEF byte for byte.
+     - The record check of ``tcd`` against release 1.0's figures in
+       ``runs/signoff.csv``
+     - open: the byte-identical rebuild is shown (commit f8b1b9c and CI); a whole sign-off run of ``tcd`` with its record check was not run for release 1.1
+   * - SG-4
+     - With the testbench locked, an RTL change (a keep-loop stage moved
+       earlier, say) cannot get its directed test, and its surviving
+       mutants block the release run.
+     - Medium
+     - The locked files stay as they are; a change's tests would go into
+       new bench files under ``[[extra_bench]]``. With no RTL change there
+       is no new test, and the mutant check of ``tcd_1g6`` runs the same
+       bench on the same RTL as ``tcd``.
+     - The mutant check of ``tcd_1g6``
+     - passes (run R22)
+   * - SG-5
+     - The floorplan solves the die from the synthesized area, so a netlist
+       synthesized at 0.625 ns gives a larger die and breaks the footprint
+       that the SoC places; the old goal (at most 51,069.6 um\ :sup:`2`)
+       lets it grow by one row or shrink freely.
+     - Medium
+     - Both grades take release 1.0's die and core coordinates
+       (``DIE_AREA``, ``CORE_AREA``), and the grade's limits hold the die
+       area to 51,015.0 to 51,016.2 um\ :sup:`2`. The grade's signal pins
+       are drawn from release 1.0's footprint, and ``make handoff`` holds
+       each grade's abstract to that footprint.
+     - The sign-off goal ``die_area_um2``, the floorplan check (die box and
+       core box to the database unit), the footprint check
+     - passes (run R22)
+
+Also noted by the review: the scan inputs' functional budget is half a core
+period (312.5 ps at 1.6 GHz, not the 333 ps of ``tcd``), which the generated
+SDC gives, and SLVT use up to the 35% limit could cost two to three times
+release 1.0's leakage, so the grade's record gives the leakage at SS as well
+as TT.

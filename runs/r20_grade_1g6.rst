@@ -1,6 +1,6 @@
-=====================================
-R20 to R21: the 1.6 GHz grade, closed
-=====================================
+====================================================
+R20 to R23: the 1.6 GHz grade, closed and signed off
+====================================================
 
 The grade ``tcd_1g6`` is the block of release 1.0 with ``clk`` at 625 ps (specification,
 section Speed grade at 1.6 GHz). Both grades build from one repository: ``make GRADE=tcd_1g6``
@@ -124,3 +124,68 @@ scan input (func)   -4.0 ps, 1 failing          +20.57 ps
 SRAM read           +15.5 ps                    none below +50 ps
 WNS, TNS            -31.65 ps, -11,996.6 ps     +10.04 ps, 0
 ==================  ==========================  =============================
+
+R21's partial sign-off (``--only slack,electrical,corners,clocks,placement,macros`` on the
+layout of commit f8b1b9c) passed every check: setup +12.2 ps at SS, hold +12.5 ps at FF.
+
+Leakage recovery
+----------------
+
+``make recovery-record GRADE=tcd_1g6`` reads the routed and the recovered database with the same
+timer. The stage stopped where its 10 ps setup margin ran out: the last round of the keep loop
+kept 15 swaps, the weakest at 0.00945 nW/ps, and the best refused candidate was worth 1.83 nW/ps
+(``build/tcd_1g6/reports/recover.rpt``). Release 1.0's figures are R18's.
+
+======================  ==========================  ==========================
+figure                  tcd (R18)                   tcd_1g6 (R21, R22)
+======================  ==========================  ==========================
+SLVT, before and after  14.4 % to 5.1 %             11.0 % to 7.1 %
+RVT, before and after   69.5 % to 77.8 %            66.4 % to 72.3 %
+leakage at TT           206.7 to 126.1 uW           165.1 to 136.2 uW
+leakage at SS           1,427 to 948 uW             1,192.2 to 1,015.7 uW
+setup SS / hold FF      +10.02 / +12.37 ps (flow)   +10.04 / +12.68 ps (flow)
+pins over slew          none                        none
+======================  ==========================  ==========================
+
+The faster grade costs 10.1 uW (8.0%) of standard-cell leakage at TT and 67.7 uW (7.1%) at SS
+after recovery. Its layout before recovery leaks less than release 1.0's did (11.0% SLVT against
+14.4%), and recovery, with less slack to spend, takes back less of it.
+
+R22: make signoff of the grade
+==============================
+
+R22 is ``make signoff GRADE=tcd_1g6 SIGNOFF_ARGS=--record`` in a clean clone of commit 1c4d206
+with an empty ``build/``, alone on the machine from 21:42 to 01:34 UTC. Its layout is R21's byte
+for byte. Every project script passed (checks, early, equivalence, scan shift, four-state reset,
+the extra bench runs, hand-off with the footprint check, the Liberty models against flat timing
+and idle power), and the sign-off run gave::
+
+    SIGNOFF PASS tcd_1g6: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``record`` wrote the grade's 18 figures to ``runs/signoff.csv``. Its figures and notes:
+
+* setup +12.2 ps at SS (the worst endpoint is a register-to-register path to a PE product, as
+  ``runs/r22_timing.txt`` gives; the worst scan input in the functional mode is +22.1 ps),
+  hold +12.5 ps at FF, in both modes;
+* clock skew 38.7 ps at SS by the sign-off tables (36.7 ps by the project's check, limit
+  62.5 ps), ``ring_clk`` 2.8 ps;
+* power on the workload at TT 185.7 mW, 139.4 mW of it the SRAM macros (an estimate) and 46.4 mW
+  standard cells; static drop 1.40% at worst (9.8 mV), against 3%;
+* idle against load 7.84% (3.84 of 48.97 mW, ``make idle-power``);
+* throughput 576 cycles a pass; coverage 99.65% of lines and 98.92% of branches; mutants 90%
+  and 95% with the four survivors of release 1.0;
+* the RTL proof rests 793 of 69,596 compare points on random cycles (864 in release 1.0);
+* DRC ran on 107 of the die's 532 windows with the default seed and found nothing outside the
+  rules that stock blocks break; the other windows were not checked.
+
+Cells: 81,227 synthesized (80,097 in release 1.0), 89,136 placed after the flow; hold buffers
+2,629 (release 1.0: 2,707), of which 1,685 on shift paths, 661 on register data, 121 on input
+ports and 106 on SRAM inputs (``scripts/added_cells.py``). Utilization is 63.14% placed and
+64.36% routed (release 1.0: 61.96% at the start). The scan chains hold 1,379 or 1,380 flops
+each (spread 0.07%).
+
+R23: release run of the grade
+=============================
+
+R23 is ``signoff run signoff/tcd_1g6.toml --release -j 4`` on R22's build in the same clone,
+started at 01:38 UTC right after R22. Its result is given below when it is known.

@@ -17,3 +17,21 @@ tcd,setup_slack_ns,0.010932
 tcd,synth_cells,80097
 tcd,timed_endpoints,99166
 tcd,wire_length_um,580394
+tcd_1g6,bench_group_cycles,576
+tcd_1g6,bench_idle_end_ns,11541
+tcd_1g6,bench_idle_start_ns,7797
+tcd_1g6,bench_load_end_ns,191566
+tcd_1g6,bench_load_start_ns,188691
+tcd_1g6,cell_area_um2,14712.3
+tcd_1g6,core_area_um2,49042.5
+tcd_1g6,die_area_um2,51015.6
+tcd_1g6,excepted_endpoints,234
+tcd_1g6,exceptions,12
+tcd_1g6,hold_slack_ns,0.012536
+tcd_1g6,max_delays_ns,10.625
+tcd_1g6,period_ns,0.625
+tcd_1g6,power_mw,185.741
+tcd_1g6,setup_slack_ns,0.012219
+tcd_1g6,synth_cells,81227
+tcd_1g6,timed_endpoints,99166
+tcd_1g6,wire_length_um,587517

@@ -636,6 +636,55 @@ drop analysis takes each instance as a load of the whole block's sustained
 power, spread over its straps.
 
 
+The 1.6 GHz grade
+=================
+
+The grade ``tcd_1g6`` has release 1.0's die, pins, supply pins and macro places, so either grade
+fits the same place in the SoC (Specification, section Speed grade at 1.6 GHz). Everything in
+these notes holds for it too, except the figures below, which are those of run R22 (``make
+signoff GRADE=tcd_1g6`` from a clean checkout of commit 1c4d206).
+
+``clk`` runs at 625 ps in the functional mode, with the same uncertainties (20 ps setup, 8 ps
+hold); ``ring_clk`` stays at 5 ns, and both run at 10 ns in scan shift. The port budgets outside
+the block are the same as for ``tcd`` (267, 333 and 300 ps, 2.5 ns on the ring).
+
+The hand-off models of the grade (hand-off check report of R22, clock transition 20 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Insertion delay
+     - Minimum period
+   * - Slow
+     - ``clk``
+     - 255 to 359 ps
+     - 615.3 ps
+   * - Slow
+     - ``ring_clk``
+     - 78 to 91 ps
+     - 811.2 ps
+   * - Typical
+     - ``clk``
+     - 193 to 266 ps
+     - 466.3 ps
+   * - Fast
+     - ``clk``
+     - 159 to 216 ps
+     - 406.1 ps
+
+The Liberty models agree with flat timing of the routed layout within 0.52 ps at 15 ports and
+every corner. The timing summaries by mode and corner are in ``runs/r22_timing.txt``: worst
+setup +12.2 ps at SS and hold +12.5 ps at FF; at SS the registers of ``clk`` see 305.0 to
+343.8 ps of insertion delay (skew 38.7 ps).
+
+Power per instance, at TT (estimates where the SRAM macros count): 185.7 mW on the sustained
+workload, of which 139.4 mW SRAM macros and 46.4 mW standard cells (sign-off run R22);
+standard cells 48.97 mW in the full-load window and 3.84 mW at idle, 7.84% (idle power run of
+R22). The block's own static drop is at most 1.40% (9.8 mV), with the macros at the assumed
+5.333 and 3.2 mW each, which leaves 1.60% of the 3% for the SoC's grid.
+
 Hand-off views
 ==============
 

@@ -188,4 +188,6 @@ R23: release run of the grade
 =============================
 
 R23 is ``signoff run signoff/tcd_1g6.toml --release -j 4`` on R22's build in the same clone,
-started at 01:38 UTC right after R22. Its result is given below when it is known.
+started at 02:10 UTC after R22. A release run took 77 minutes for release 1.0 (R19), so R23 ends
+after this session's last commit: its verdict is not recorded here, and the release of the grade
+is open until a release run passes.

@@ -236,7 +236,7 @@ runs are listed in ``runs/runs.rst``.
      - The sign-off sdc and slack checks of ``tcd_1g6``, which hold the
        SDC's budgets to the grade's locked limits; ``scripts/grade_files.py
        --check`` (a CI step)
-     - passes (run R22)
+     - passes (runs R22 and R24)
    * - SG-2
      - The functional SDC bounds the crossings and the core reset with
        set_max_delay 666.67; kept at 1.6 GHz they are 41.7 ps longer than
@@ -248,7 +248,7 @@ runs are listed in ``runs/runs.rst``.
        scan budget of 333 is left.
      - The grade's SDC (``constraints/tcd_1g6_func.sdc``), read for it, and
        the sign-off exceptions and constrained checks of ``tcd_1g6``
-     - passes (run R22)
+     - passes (runs R22 and R24)
    * - SG-3
      - An RTL change made for the faster grade and shared by both grades
        makes ``tcd`` stop building the layout of release 1.0.
@@ -270,7 +270,7 @@ runs are listed in ``runs/runs.rst``.
        is no new test, and the mutant check of ``tcd_1g6`` runs the same
        bench on the same RTL as ``tcd``.
      - The mutant check of ``tcd_1g6``
-     - passes (run R22)
+     - passes (runs R22 and R24)
    * - SG-5
      - The floorplan solves the die from the synthesized area, so a netlist
        synthesized at 0.625 ns gives a larger die and breaks the footprint
@@ -284,7 +284,7 @@ runs are listed in ``runs/runs.rst``.
        each grade's abstract to that footprint.
      - The sign-off goal ``die_area_um2``, the floorplan check (die box and
        core box to the database unit), the footprint check
-     - passes (run R22)
+     - passes (runs R22 and R24)
 
 Also noted by the review: the scan inputs' functional budget is half a core
 period (312.5 ps at 1.6 GHz, not the 333 ps of ``tcd``), which the generated

@@ -642,7 +642,9 @@ The 1.6 GHz grade
 The grade ``tcd_1g6`` has release 1.0's die, pins, supply pins and macro places, so either grade
 fits the same place in the SoC (Specification, section Speed grade at 1.6 GHz). Everything in
 these notes holds for it too, except the figures below, which are those of run R22 (``make
-signoff GRADE=tcd_1g6`` from a clean checkout of commit 1c4d206).
+signoff GRADE=tcd_1g6`` from a clean checkout of commit 1c4d206). Run R24 (the same command with
+the release bars, from a clean checkout of commit 324ee44) rebuilt the same layout and gave the
+same hand-off check report, Liberty check and idle ratio.
 
 ``clk`` runs at 625 ps in the functional mode, with the same uncertainties (20 ps setup, 8 ps
 hold); ``ring_clk`` stays at 5 ns, and both run at 10 ns in scan shift. The port budgets outside

@@ -1,5 +1,5 @@
 ====================================================
-R20 to R23: the 1.6 GHz grade, closed and signed off
+R20 to R25: the 1.6 GHz grade, closed and signed off
 ====================================================
 
 The grade ``tcd_1g6`` is the block of release 1.0 with ``clk`` at 625 ps (specification,
@@ -184,10 +184,34 @@ ports and 106 on SRAM inputs (``scripts/added_cells.py``). Utilization is 63.14%
 64.36% routed (release 1.0: 61.96% at the start). The scan chains hold 1,379 or 1,380 flops
 each (spread 0.07%).
 
-R23: release run of the grade
-=============================
+R23: release run of the grade, cut off
+======================================
 
-R23 is ``signoff run signoff/tcd_1g6.toml --release -j 4`` on R22's build in the same clone,
-started at 02:10 UTC after R22. A release run took 77 minutes for release 1.0 (R19), so R23 ends
-after this session's last commit: its verdict is not recorded here, and the release of the grade
-is open until a release run passes.
+R23 was ``signoff run signoff/tcd_1g6.toml --release -j 4`` on R22's build in the same clone,
+started at 02:10 UTC after R22. Its log, read 32 minutes in, had every check up to ``sdc``
+passed. The machine was shut down before its verdict, and its build was lost with the machine,
+so R24 started again from a clean checkout.
+
+R24: make signoff of the grade with the release bars
+====================================================
+
+R24 is ``make signoff GRADE=tcd_1g6 SIGNOFF_ARGS=--release`` in a clean clone of commit 324ee44
+with an empty ``build/``, alone on the machine from 03:08 to 05:10 UTC. It is the grade's
+``make signoff`` and its release run in one: the project scripts ran first, and the sign-off
+run that followed carried the release bars. The flow took four minutes from RTL to GDS, the
+project scripts about 21 and the sign-off run 96 on four cores. It built R22's layout again:
+the same 81,227 synthesized cells, 89,136 after the flow, the same Vt shares (SLVT 7.1%, RVT
+72.3%), scan chains, clock skew (36.7 ps by the project's check), hand-off views, Liberty
+check (0.52 ps at most over 180 arcs) and idle ratio (7.84%). Every project script passed, and
+the sign-off run gave::
+
+    SIGNOFF PASS tcd_1g6: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Against R22, ``lock`` ran and passed (the clone stood beside the locked files), and ``record``
+held the run's 20 figures to the grade's rows of ``runs/signoff.csv`` that R22 wrote, and
+passed. Setup +12.2 ps at SS and hold +12.5 ps at FF are R22's to the tenth of a picosecond,
+and so are power (185.74 mW) and the cell area (14,712 um\ :sup:`2`). The DRC deck ran on the
+same 107 of 532 windows with the default seed and found nothing outside the rules that stock
+blocks break; the other windows were not checked. The mutant check passed with the four
+survivors of release 1.0. The run's lines are in ``runs/r24_signoff_1g6.txt``, and its layout
+picture is ``runs/tcd_1g6_final.png``.

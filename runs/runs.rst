@@ -30,17 +30,19 @@ R19    356ee8b   release run on R18              GDS                +10.9     0 
 R20    efe2482   tcd_1g6: present flow at 625   GDS                +4.6      0          +13.4     0         0      n/a
 R21    f8b1b9c   tcd_1g6: margin 10, pins       GDS                +12.2     0          +12.5     0         0      14,712
 R22    1c4d206   tcd_1g6: make signoff, clean   GDS                +12.2     0          +12.5     0         0      14,712
+R23    1c4d206   tcd_1g6: release run, cut off  GDS                n/a       n/a        n/a       n/a       n/a    n/a
+R24    324ee44   tcd_1g6: signoff, release      GDS                +12.2     0          +12.5     0         0      14,712
 =====  ========  ==============================  =================  ========  =========  ========  ========  =====  ===========
 
 R01 ran on the RTL just before its first commit, and R02 on b8847e7 itself. The records:
 r01_first_synthesis.rst (R01, R02's count and outline), r02_placed_timing.rst (R02 and the RTL
 fixes), r03_function.rst (R03), r05_signoff.rst (R04 to R06), r07_idle_recovery.rst (R07 to R12),
-r13_closure.rst (R13 to R15), r16_release.rst (R16 to R19), r20_grade_1g6.rst (R20 to R23, the
-1.6 GHz grade ``tcd_1g6``). R13 and R14 were built from the working tree on the way to
+r13_closure.rst (R13 to R15), r16_release.rst (R16 to R19), r20_grade_1g6.rst (R20 to R25, the
+1.6 GHz grade ``tcd_1g6`` and the rebuilt ``tcd``). R13 and R14 were built from the working tree on the way to
 commit 7b566cf, with the flow differences that their record gives. The sign-off command's
 slack and electrical checks passed on R15 (setup +10.9 ps, hold +12.2 ps).
 From R08 on, "placed" timing is after setup repair at placement (+20.5 ps), and WNS and hold
 are the flow's own extracted figures after leakage recovery, except R11's, which are the
 sign-off command's, and so are R16's, R18's and R19's, R20's (its partial sign-off of slack
-and electrical checks), R21's (the same partial checks) and R22's. R21's cell area is R22's,
+and electrical checks), R21's (the same partial checks), R22's and R24's. R21's cell area is R22's,
 whose layout is R21's byte for byte; R20's was not measured.

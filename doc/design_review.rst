@@ -259,7 +259,9 @@ runs are listed in ``runs/runs.rst``.
        synthesized netlist, placed DEF and final DEF byte for byte.
      - The record check of ``tcd`` against release 1.0's figures in
        ``runs/signoff.csv``
-     - open: the byte-identical rebuild is shown (commit f8b1b9c and CI); a whole sign-off run of ``tcd`` with its record check was not run for release 1.1
+     - passes (run R25: ``make signoff`` of ``tcd`` from a clean checkout
+       of commit 324ee44, record 20 of 20 against release 1.0's rows, the
+       same 80,097 synthesized cells)
    * - SG-4
      - With the testbench locked, an RTL change (a keep-loop stage moved
        earlier, say) cannot get its directed test, and its surviving

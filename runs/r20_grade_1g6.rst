@@ -215,3 +215,27 @@ same 107 of 532 windows with the default seed and found nothing outside the rule
 blocks break; the other windows were not checked. The mutant check passed with the four
 survivors of release 1.0. The run's lines are in ``runs/r24_signoff_1g6.txt``, and its layout
 picture is ``runs/tcd_1g6_final.png``.
+
+R25: make signoff of release 1.0, rebuilt
+=========================================
+
+R25 is ``make signoff`` (``GRADE=tcd``, no record) in the clone of R24, right after it, alone on
+the machine from 05:23 to 07:15 UTC; ``build/tcd/`` was empty at its start. The flow took four
+minutes from RTL to GDS, the project scripts about 21 and the sign-off run 87 on four cores. It
+built release 1.0's layout again: 80,097 synthesized cells and 85,709 after the flow, SLVT 5.1%
+and RVT 77.8%, clock skew 28.1 ps by the project's check, and the hand-off models' insertion
+delays and minimum periods that the integration notes give from R18. Every project script
+passed, and the sign-off run gave::
+
+    SIGNOFF PASS tcd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check held the run's 20 figures to release 1.0's rows of ``runs/signoff.csv`` and
+passed: setup +10.9 ps at SS (a scan input in the functional mode), hold +12.2 ps at FF, power
+173.26 mW, 14,469 um\ :sup:`2` of cells. ``scripts/timing_summary.py`` on R25's timing tables
+gives ``runs/r18_timing.txt`` line for line (its three header lines aside), so the worst
+register-to-register path is still +13.2 ps (PE product). The DRC deck ran on 107 of 532
+windows with the default seed; the other windows were not checked. The run's lines are in
+``runs/r25_signoff_tcd.txt``.
+
+R24 and R25 together are both grades signed off from one clean checkout of commit 324ee44,
+with the grade's release bars; the commits after it change only documents and run records.

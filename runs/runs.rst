@@ -32,6 +32,7 @@ R21    f8b1b9c   tcd_1g6: margin 10, pins       GDS                +12.2     0  
 R22    1c4d206   tcd_1g6: make signoff, clean   GDS                +12.2     0          +12.5     0         0      14,712
 R23    1c4d206   tcd_1g6: release run, cut off  GDS                n/a       n/a        n/a       n/a       n/a    n/a
 R24    324ee44   tcd_1g6: signoff, release      GDS                +12.2     0          +12.5     0         0      14,712
+R25    324ee44   tcd: make signoff, clean       GDS                +10.9     0          +12.2     0         0      14,469
 =====  ========  ==============================  =================  ========  =========  ========  ========  =====  ===========
 
 R01 ran on the RTL just before its first commit, and R02 on b8847e7 itself. The records:
@@ -44,5 +45,5 @@ slack and electrical checks passed on R15 (setup +10.9 ps, hold +12.2 ps).
 From R08 on, "placed" timing is after setup repair at placement (+20.5 ps), and WNS and hold
 are the flow's own extracted figures after leakage recovery, except R11's, which are the
 sign-off command's, and so are R16's, R18's and R19's, R20's (its partial sign-off of slack
-and electrical checks), R21's (the same partial checks), R22's and R24's. R21's cell area is R22's,
+and electrical checks), R21's (the same partial checks), R22's, R24's and R25's. R21's cell area is R22's,
 whose layout is R21's byte for byte; R20's was not measured.

@@ -1,15 +1,19 @@
 # Build of tcd from RTL to GDS, for one speed grade
 # GRADE=tcd (the default) is release 1.0 at 1.5 GHz; GRADE=tcd_1g6 is the 1.6 GHz grade. Each grade has its own
 # build folder, functional SDC, sign-off configuration and flow settings (flow/grade_GRADE.mk, read after
-# flow/config.mk).
+# flow/config.mk). GRADE=tcd_eco1 and GRADE=tcd_1g6_eco1 are the levels of functional ECO 1, made on the
+# routed database of their base grade (flow/eco1.mk).
 GRADE ?= tcd
-GRADES := tcd tcd_1g6
+GRADES := tcd tcd_1g6 tcd_eco1 tcd_1g6_eco1
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE=$(GRADE) is not one of: $(GRADES))
 endif
 
+BASE_GRADE := $(patsubst %_eco1,%,$(GRADE))
+ECO_LEVEL := $(filter %_eco1,$(GRADE))
+
 include flow/config.mk
--include flow/grade_$(GRADE).mk
+-include flow/grade_$(BASE_GRADE).mk
 include tools/tools.mk
 
 SHELL := /bin/bash
@@ -22,7 +26,7 @@ RTL_FILES ?= rtl/tcd_pkg.sv $(filter-out rtl/tcd_pkg.sv,$(sort $(wildcard rtl/*.
 export DESIGN_TOP
 export RESULT_DIR := $(BUILD)
 export REPORT_DIR := $(BUILD)/reports
-export FUNC_SDC := constraints/$(GRADE)_func.sdc
+export FUNC_SDC := constraints/$(BASE_GRADE)_func.sdc
 export SHIFT_SDC := constraints/tcd_shift.sdc
 PYTHON_EXE ?= python3
 
@@ -53,6 +57,7 @@ synth:
 	  SYNTH_LIBS="$(SLOW_LIB_FILES)" $(run_synthesis), \
 	  $(BUILD)/synth/synth.v)
 
+ifeq ($(ECO_LEVEL),)
 floorplan: synth
 	$(call stage,floorplan,flow/setup.tcl flow/scan_cells.tcl flow/floorplan.tcl $(BUILD)/synth/synth.v $(PIN_FOOTPRINT), \
 	  $(DIE_AREA) $(CORE_AREA) $(PIN_FOOTPRINT) $(LINE_BUFFER_STACK_HEIGHT) $(MACRO_HALO) \
@@ -124,6 +129,10 @@ final_picture: fill
 	  PICTURE_DEF=$(BUILD)/final.def PICTURE=$(BUILD)/tcd_final.png $(call run_picture,flow/picture.tcl), \
 	  $(BUILD)/tcd_final.png)
 
+else
+include flow/eco1.mk
+endif
+
 # The project's own measurements on the placed layout, the tree and the final layout
 CHECK_PYTHON ?= python3
 CHECK_DEFS ?= $(BUILD)/placed.def $(wildcard $(BUILD)/final.def)
@@ -155,9 +164,10 @@ checks:
 	exit $$status
 
 # Constraints and taps of the placed layout against the specification's limits
-early: place
-	$(call stage,early,$(SIGNOFF_CONFIG) signoff/$(GRADE).limits.toml $(DESIGN_JSON) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/placed.def,, \
-	  signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(EARLY_OUT), \
+EARLY_DEF ?= $(BUILD)/placed.def
+early: $(if $(ECO_LEVEL),fill,place)
+	$(call stage,early,$(SIGNOFF_CONFIG) signoff/$(BASE_GRADE).limits.toml $(DESIGN_JSON) $(FUNC_SDC) $(SHIFT_SDC) $(EARLY_DEF),, \
+	  signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(EARLY_OUT), \
 	  $(EARLY_OUT)/report.json)
 
 # Equivalence of the routed netlist, scan chains included, with the RTL
@@ -218,13 +228,14 @@ xprop-sim:
 # Runs of the bench outside the sign-off list: the root gates watched through the idle run, and the
 # template event queue held full while rows compute
 BENCH_EXTRA_DIR ?= build/bench_extra/$(GRADE)
+BENCH_EXTRA_RUNS ?= idle:"+test=idle +gate_check" queue:"+test=queue"
 .PHONY: bench-extra
 bench-extra:
 	@mkdir -p $(BENCH_EXTRA_DIR)
 	@for file in $(RTL_FILES) tb/models/*.sv $(IDLE_POWER_BENCH) tb/tcd_gate_check.sv; do echo $$file; done \
 	  > $(BENCH_EXTRA_DIR)/files.f
 	@status=0; \
-	for run in idle:"+test=idle +gate_check" queue:"+test=queue"; do \
+	for run in $(BENCH_EXTRA_RUNS); do \
 	  name=$${run%%:*}; log=$(BENCH_EXTRA_DIR)/$$name.log; \
 	  $(call run_simulation,$(BENCH_EXTRA_DIR)/files.f,tcd_tb tcd_gate_check,$${run#*:}) > $$log 2>&1; \
 	  echo "exit $$?" >> $$log; \
@@ -341,7 +352,9 @@ IDLE_POWER_DIR ?= $(BUILD)/idle_power
 IDLE_POWER_NETLIST ?= $(BUILD)/final.v
 IDLE_POWER_DB ?= $(BUILD)/9_final.odb
 IDLE_POWER_THREADS ?= 4
-IDLE_POWER_BENCH := tb/tcd_model_pkg.sv tb/tcd_tb_pkg.sv tb/tcd_tb.sv
+BENCH_DIR ?= tb
+IDLE_POWER_BENCH := $(BENCH_DIR)/tcd_model_pkg.sv $(BENCH_DIR)/tcd_tb_pkg.sv $(BENCH_DIR)/tcd_tb.sv
+idle-power: SIM_PRECISION = $(IDLE_POWER_PRECISION)
 .PHONY: idle-power
 
 # The RTL run of each test gives its window, and the netlist run records the activity over it.

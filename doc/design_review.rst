@@ -293,3 +293,91 @@ period (312.5 ps at 1.6 GHz, not the 333 ps of ``tcd``), which the generated
 SDC gives, and SLVT use up to the 35% limit could cost two to three times
 release 1.0's leakage, so the grade's record gives the leakage at SS as well
 as TT.
+
+
+Review of functional ECO 1's plan
+=================================
+
+A review of the plan for functional ECO 1 (specification, section
+Functional ECO 1) took the row limit through ordinary operation, the limits
+of its range, the resets and the timing budgets, and took the database edit
+through the frozen checks, equivalence and the locked bench. Each fault was
+fixed in the plan before any work on the ECO. The status column is open
+until the covering runs of both ECO levels have passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - EC-1
+     - With ROW_LIMIT = 1 and three clear candidates A, B and C, A is kept
+       and the limit flag is set at the same edge. A term loaded from the
+       flag at that edge still reads 0 for B, so B is emitted too, and every
+       limit L lets L + 1 detections through when the next candidate is
+       clear.
+     - High
+     - The previous-overlap bit is loaded with
+       ``keep & (near | at_limit) | limit_reached``, with ``at_limit`` taken
+       from the registered count. The keep that reaches the limit blocks the
+       next candidate, and the keep decision gains no gate.
+     - The row-limit tests of the ECO levels' bench
+     - open
+   * - EC-2
+     - Copying the synthesized cones of the new and changed registers puts a
+       second copy of the keep reduction into the keep loop, because only
+       register names match between the two netlists. At 625 ps the loop
+       has little slack beyond the repair margin, and the read multiplexer
+       would be copied as well.
+     - High
+     - The new logic is synthesized alone and connected to nets that the
+       block already carries (the keep net, the bridge's registers, the old
+       D nets of the changed registers). No existing cone is copied.
+     - The keep loop's slack before and after the edit, in the ECO record
+       of both levels
+     - open
+   * - EC-3
+     - The release's synthesis gives the six ROW_LIMIT flip-flops their own
+       clock gate, enabled by the accepted write. Hung on an existing leaf
+       with only their D cones copied, they load in every cycle, and
+       equivalence fails. Copying the gate as well breaks the frozen clock tree.
+     - Medium
+     - Every new flip-flop takes its load enable as a hold multiplexer in
+       the new logic and sits on the clock leaf of the nearest flip-flop of
+       its unit's branch. No clock gate is added.
+     - Equivalence of each ECO netlist with the patched RTL, and the
+       read-back tests of the ECO levels' bench
+     - open
+   * - EC-4
+     - Gates of the read multiplexer, of the status of 0x007 and of the
+       previous-overlap cone are left driving nothing and removed, and
+       repair resizes neighbours. A frozen placement that allows no moved
+       or removed start cell then fails at its first run.
+     - Medium
+     - The new logic takes the old D nets as inputs, so no gate is left
+       driving nothing, and every start cell is locked while the new cells
+       are legalized. The frozen table names only the 14 new registers as
+       exceptions. Fill taken out and cells sized in place are no change of
+       placement or clock tree for the frozen check, which rejects an
+       exception that matches no change, so they are kept in the ECO record.
+     - The frozen check of both ECO levels
+     - open
+   * - EC-5
+     - The release bench reads and writes 0x007 in its ring test and
+       expects status 3. With the row limit the read answers 32 and a write
+       of 1 sets the limit, so the locked bench fails at both ECO levels.
+     - Medium
+     - The patch edits the bench's build copy: 0x007 leaves the unmapped
+       list, and the row-limit tests are added. ``tb/`` stays unchanged.
+     - The ECO levels' bench runs
+     - open
+
+Also worked through with no fault: the count clears at row start, a cycle
+before the first pop, and the write rules and status codes agree with the
+Interface document. The new flip-flops leave the 16 scan chains well within
+5%.

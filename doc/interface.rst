@@ -310,6 +310,8 @@ candidates are taken in sorted order. A candidate is dropped when it overlaps
 a valid entry of the list. Otherwise it is emitted and written into the list.
 After a clear, entries are written in order 0, 1, ... 15, and once all are
 valid each write goes over the oldest entry, in the same ring order.
+In release 1.2 a row also stops emitting at its row limit (section Row
+limit).
 
 Two boxes overlap when 3 x intersection > area1 + area2, for the 6 x 6 cell
 boxes at their (x, y). For boxes of one scale this holds exactly when
@@ -448,6 +450,11 @@ word. Bits outside a field read as 0 and are ignored on a write.
      - RO
      - see text
      - [7:0] active HEIGHT, [15:8] active COUNT, [16] active enable
+   * - 0x007
+     - ROW_LIMIT
+     - RW, release 1.2 only
+     - 32
+     - [5:0] detections a row at most, legal 1 .. 32 (see Row limit)
    * - 0x008
      - FEAT_ERRORS
      - RO, write clears
@@ -479,13 +486,46 @@ and changes nothing. A read of CONTROL, HEIGHT or COUNT returns the shadow
 value, and ACTIVE shows the set in use. After reset ACTIVE reads
 16R x 256 + 136, which is 0x0000_9088 at R = 9. A write of any value clears
 a counter. A write to COMMIT with bit 0 clear, and a write to ID, STATUS or
-ACTIVE, changes nothing and gets status 0. Every other address, including
-the parameter table beyond t = 16R - 1, gets status 3.
+ACTIVE, changes nothing and gets status 0. Every other address gets status
+3, including the parameter table beyond t = 16R - 1 and, in releases 1.0 and
+1.1, address 0x007.
 
 The block is busy (STATUS[0]) while any frame row is in the line buffer, any
 pass or row is on its way from the sequencer to the detection port, or a
 frame is open at the feature input. A write to BIAS or SCORE while busy is
 refused with status 2. Reads of the parameter table are always served.
+
+Row limit
+---------
+
+Release 1.2 (levels ``tcd_eco1`` and ``tcd_1g6_eco1``) adds ROW_LIMIT at
+0x007, which caps the detections of each output row. Releases 1.0 and 1.1
+have no such register, so software can tell the releases apart by a read of
+0x007, which gets status 3 there.
+
+Each output row emits at most ROW_LIMIT detections. Once a row has emitted
+that many, its later candidates are still taken in sorted order, but they
+are dropped without being emitted or written into the kept list, so a
+dropped box suppresses nothing in that row or the next. The row still ends
+with exactly one beat with ``det_tlast``, and a row with no detection still
+sends its empty-row word. At most 32 candidates reach suppression, so at the
+reset value the detection stream is that of release 1.0, beat for beat.
+
+For example, with ROW_LIMIT = 2 and the sorted candidates A at (10, 5), B at
+(11, 5), C at (20, 5) and D at (30, 5), A is emitted, B is dropped because it
+overlaps A, and C is emitted and reaches the limit. D is dropped by the
+limit and never enters the list, so a candidate at (30, 6) in row 6 is not
+suppressed by it.
+
+The legal range is checked on the field, and bits outside it are ignored as
+for every register, so a write of 0x41 sets 1. A write of a field outside
+the legal range, or any write while the block is busy (STATUS[0]), is
+refused with status 2 and changes nothing. Reads are always served with
+status 0. ROW_LIMIT is not a shadow register. Because writes are refused
+while busy, its value never changes under a running row, and a write in the
+cycle in which busy rises is either refused or done and used by the new
+frame, as for the parameter table. ``rst_n`` sets it to 32, and
+``ring_rst_n`` leaves it unchanged.
 
 
 Configuration

@@ -680,6 +680,156 @@ agree on the window, stopped there.
 No RTL change was made for the grade: the flow closes it on the frozen RTL.
 
 
+Functional ECO 1
+================
+
+The SoC's tracker takes a bounded number of detections per output row from
+each camera, so release 1.2 adds a register, ROW_LIMIT, that caps them. Its
+rules are given in the Interface document, section Row limit. The placement,
+pins and clock trees of both grades are signed off and the SoC floorplan
+holds their footprint, so the change is made as an ECO on each grade's routed
+database instead of a new synthesis and layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Base grade
+     - Core clock
+     - Release
+   * - ``tcd_eco1``
+     - ``tcd`` (release 1.0)
+     - 1.5 GHz
+     - 1.2
+   * - ``tcd_1g6_eco1``
+     - ``tcd_1g6`` (release 1.1)
+     - 1.6 GHz
+     - 1.2
+
+A level is built with ``make GRADE=tcd_eco1`` or ``make GRADE=tcd_1g6_eco1``.
+The build first makes its base grade in that grade's own folder from
+``rtl/`` and ``tb/``, which the ECO leaves unchanged, so both base grades
+still build byte for byte. The patches in ``eco/`` are applied to a copy of
+the RTL, the reference model and the testbench in ``build/LEVEL/src``, and
+the edit works on a copy of the base grade's final database.
+
+At the reset value 32 the block behaves as release 1.0 beat for beat,
+because at most 32 candidates reach suppression.
+
+Logic
+-----
+
+The register unit gets a decode flip-flop ``select_row_limit``, loaded on the
+access like the other selects, and the six-bit register. An access to 0x007
+sets the response status ahead of the other decodes, 2 for a refused write
+and 0 otherwise, and the register joins the read multiplexer at its last
+stage. ROW_LIMIT needs no shadow, because a write is refused while busy and
+the value never changes under a running row. It reaches the suppress unit as
+a static level.
+
+The suppress unit counts the row's keeps as they are written into the list
+(``keep & det_room``, since the decide stage holds while the output has no
+room) in the six-bit ``row_keeps``. The count is cleared by reset and at row
+start, a cycle before the first pop. ``at_limit`` compares it with
+ROW_LIMIT - 1, both from registers, and ``limit_reached`` is set by the keep
+that reaches the limit and holds for the rest of the row.
+
+The keep that reaches the limit must block the very next candidate, and the
+keep decision must not get longer, since the keep loop sets the clock at
+both grades (section Keep loop). The decision already reads the
+previous-overlap bit, a register that blocks a candidate next to the one
+kept in the cycle before. We fold the limit into that bit's next state::
+
+    previous_overlap <= keep & (near | at_limit) | limit_reached
+
+The keep that reaches the limit sets the bit for the next candidate, and
+``limit_reached`` keeps it set until the row ends. The keep decision gains no
+gate and no input, and the new terms sit in front of a register. Loading the
+bit from ``limit_reached`` alone would be a cycle late. With ROW_LIMIT = 1 and
+three clear candidates A, B and C, A is kept and ``limit_reached`` is set at
+the same edge, so the bit would still read 0 for B and B would be emitted
+too. Candidates dropped this way are popped as before but never written into
+the kept list.
+
+The ECO adds 14 flip-flops: ``row_keeps`` (6), ``limit_reached``,
+ROW_LIMIT (6) and ``select_row_limit``.
+
+Database edit
+-------------
+
+The new logic is written as one combinational module
+(``flow/eco1_logic.sv``) and synthesized alone, into 72 cells. Its inputs
+are nets that the block already carries:
+
+* the keep net, found by its function among the fan-in of the
+  previous-overlap bit, and the D net of ``event_keep`` as
+  ``keep & det_room``
+* the outputs of the row-active and list-ready registers, and the reset
+* the bridge's access, address, write-data and write registers,
+  ``step_apply`` and busy
+* the D nets of the status and read-data registers
+
+Its outputs drive the D pins of the new flip-flops and of nine existing ones
+(``previous_overlap``, ``status[1:0]`` and ``reg_rdata[5:0]``). Because the
+old D nets become inputs of the new logic, no existing cone is copied into
+the keep loop and no gate is left driving nothing.
+
+The edit runs in the make stages ``eco_logic``, ``eco_plan``, ``eco`` and
+``eco_route``:
+
+#. ``scripts/eco_plan.py`` finds the input nets in the base grade's routed
+   database by query and writes the edit's layout commands.
+#. Fill is taken out and the new cells are added. Each new flip-flop is
+   added as a scan flip-flop (SDFHx1) on the clock leaf of the nearest
+   flip-flop of its unit's branch of the tree, with its load enable as a
+   hold multiplexer in the new logic, so no clock gate is added. It is
+   stitched into the scan chain in front of that neighbour, and the chains
+   go from 1,379 or 1,380 flip-flops to at most 1,387.
+#. The new cells are legalized with every cell of the start locked.
+#. Setup and hold are repaired only on the new cells and the cells that share
+   a net with them, and every other cell is held as it is.
+#. The changed nets are routed again incrementally, and the router's
+   violations are checked.
+#. Fill goes back unchanged wherever no new or resized cell stands, new fill
+   closes the gaps, and the final views are written.
+
+Frozen table
+------------
+
+The frozen table of each level (``signoff/LEVEL_frozen.toml``) starts from
+the base grade's final database and keeps its ports, pins, outline,
+placement and clock tree. It names the 14 new registers as its only
+exceptions, each with the clock leaf that it hangs on.
+``scripts/eco_frozen.py`` writes the table from the edit's changes, and
+``make frozen-check`` fails if the committed table differs. Fill taken out
+and cells sized in place change neither the placement nor the clock tree for
+the frozen check, which fails an exception that matches no change, so they
+are kept in the ECO record instead.
+
+ECO record
+----------
+
+``make eco-record GRADE=LEVEL`` gives the changes against the base grade by
+class (cells added, removed and sized, fill taken out and laid again, nets
+routed again), the new flip-flops in each chain and the keep loop's worst
+setup slack at SS before and after the edit, from the layout tool's own
+extraction. Start cells are locked through the ECO's repair, so it sizes only
+new cells, and none moves. The figures of both levels are in the run records
+(``runs/r26_eco1.rst``).
+
+Testbench and equivalence
+-------------------------
+
+The ECO levels' bench is the patched copy. It drops 0x007 from the list of
+unmapped addresses and adds the row-limit tests. These run limits 1, 2, 16,
+31 and 32 on rows of back-to-back clear candidates, and check that a
+candidate which only a dropped box overlaps is emitted in the next row. They
+also cover limited rows at both scales and in frames back to back, the reset
+value and read-back, refused values (0, 33 and values whose field is out of
+range), writes while busy, and each reset in traffic with a limit set. The
+equivalence check compares each ECO netlist with the patched RTL.
+
+
 Verification
 ============
 

@@ -6,12 +6,12 @@ DESIGN_JSON := design_tcd_1g6.json
 export UTILIZATION_PLACED_MIN := 55
 export UTILIZATION_PLACED_MAX := 70
 
-# The idle and load runs of make idle-power keep release 1.0's bench clock (666.67 ps), and the power analysis
-# takes their activity per cycle at the grade's 625 ps (IDLE_BENCH_PERIOD_NS). The bench resolves 1 ps, so it
-# can't run 625 ps, and at 624 and 625 ps the netlist run of the workload began its load window 40 and 26 ns
-# after the RTL run, which the check refuses; at 666.67 ps both runs agree on both windows.
-export IDLE_POWER_PLUSARGS := +period_ns=0.66667
-export IDLE_BENCH_PERIOD_NS := 0.66667
+# The idle and load runs of make idle-power run clk at the grade's 625 ps with a time precision of 100 fs. At the
+# bench's own 1 ps the half period rounds to 313 ps and the clk edges drift by 8 ps a ring_clk cycle. Where an edge
+# then falls within the 10 ps clock-to-output of the netlist's flops, the RTL and the netlist pass the ring
+# handshake a cycle apart, which moved the workload's load window by 26 ns.
+export IDLE_POWER_PLUSARGS := +period_ns=0.625
+export IDLE_POWER_PRECISION := 100fs
 
 # Slew and capacitance on the scan_en tree are repaired with scan_en free, after global routing. Setup repair at
 # 10 ps left 44 SE pins at up to 472 ps of slew at SS, which the functional mode, with scan_en held at 0, hides.

@@ -1,11 +1,12 @@
-"""Functional SDC and design description of a speed grade, generated from those of release 1.0 (tcd).
+"""Functional SDC and design description of a speed grade, generated from those of release 1.0 (tcd), and the
+design descriptions of the levels of functional ECO 1, generated from those of their base grades.
 
 The grade changes only what follows the core period: the clock, the set_max_delay bounds of the crossings and
 the core reset (one core period), the scan ports' functional budget (half a core period), and the bench's clock. The port budgets
 of the streams and the ring are delays outside the block and stay. Every line that changes must be found exactly
 once, and no trace of the old period may remain, or the script fails.
 
-    python3 scripts/grade_files.py               write constraints/tcd_1g6_func.sdc and design_tcd_1g6.json
+    python3 scripts/grade_files.py               write constraints/tcd_1g6_func.sdc and the design descriptions
     python3 scripts/grade_files.py --check       fail if the committed files differ from what it would write
 """
 import argparse
@@ -19,6 +20,13 @@ GRADES = {
     # whole picoseconds a half that is not slower than the grade's.
     "tcd_1g6": (625.0, "the 1.6 GHz speed grade", 0.624),
 }
+# ECO levels: base grade's design description. The level's RTL and bench are the patched copies that make
+# writes into its build folder, and its bench runs add the row limit's tests.
+ECO_LEVELS = {"tcd_eco1": "design.json", "tcd_1g6_eco1": "design_tcd_1g6.json"}
+# The sign-off command takes 12 bench runs, so the row limit's tests go in as their one combined run, and the
+# second random seed moves to make bench-extra.
+ECO_TESTS = ["+test=row_limit"]
+ECO_MOVED = "+test=random +seed=2"
 BASE_SDC = "constraints/tcd_func.sdc"
 BASE_JSON = "design.json"
 BASE_PERIOD = "666.67"
@@ -76,6 +84,25 @@ def grade_json(text, grade, period, bench_period):
     return json.dumps(design, indent=2) + "\n"
 
 
+def eco_json(text, level):
+    design = json.loads(text)
+    source = f"build/{level}/src/"
+    for key in ("files",):
+        design[key] = [source + path if path.startswith("rtl/") else path for path in design[key]]
+    bench = design["bench"]
+    bench["files"] = [source + path if path.startswith("tb/") else path for path in bench["files"]]
+    design["model"] = source + design["model"]
+    period = re.search(r" \+period_ns=\S+$", bench["plusargs"][0])
+    suffix = period.group(0) if period else ""
+    if any(not args.endswith(suffix) for args in bench["plusargs"]):
+        raise ValueError(f"{level}: the base runs do not share one period")
+    if ECO_MOVED + suffix not in bench["plusargs"]:
+        raise ValueError(f"{level}: no run {ECO_MOVED} in the base list")
+    kept = [args for args in bench["plusargs"] if args != ECO_MOVED + suffix]
+    bench["plusargs"] = kept + [args + suffix for args in ECO_TESTS]
+    return json.dumps(design, indent=2) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true", help="compare with the committed files, write nothing")
@@ -92,6 +119,10 @@ def main():
         except (ValueError, KeyError) as error:
             print(f"grade files FAIL: {error}")
             return 1
+        if grade == "tcd_1g6":
+            for level, base in ECO_LEVELS.items():
+                text = outputs[base] if base in outputs else open(base).read()
+                outputs[f"design_{level}.json"] = eco_json(text, level)
         for path, text in outputs.items():
             if arguments.check:
                 try:

@@ -42,12 +42,12 @@ step early_1g6 make early GRADE=tcd_1g6 EARLY_OUT="$out/early_1g6"
 step floorplan_1g6 make placed-checks GRADE=tcd_1g6
 
 # Functional ECO 1 on release 1.0: the patched bench, the edit through detailed routing (which fails on any
-# router violation), its frozen table, and the routed layout's slack and frozen check
+# router violation), its frozen table, and the sign-off command's frozen and slack checks of the edited layout
 step eco_sources make eco-sources GRADE=tcd_eco1
 step eco_bench signoff run signoff/tcd_eco1.toml --only design,bench --out "$out/eco_bench"
 step eco_flow make gds GRADE=tcd_eco1
 step eco_frozen make frozen-check GRADE=tcd_eco1
-step eco_layout signoff run signoff/tcd_eco1.toml --only frozen,routing,slack --out "$out/eco_layout"
+step eco_layout signoff run signoff/tcd_eco1.toml --only frozen,slack --out "$out/eco_layout"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

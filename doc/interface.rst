@@ -376,8 +376,8 @@ data word is the read data, or 0 for a write.
    * - 1
      - Core in reset, no access made
    * - 2
-     - Refused, nothing changed. A parameter-table write while busy, or a
-       value out of range.
+     - Refused, nothing changed. A parameter-table write while busy, a
+       ROW_LIMIT write while busy (release 1.2), or a value out of range.
    * - 3
      - No such register
 
@@ -502,6 +502,30 @@ Release 1.2 (levels ``tcd_eco1`` and ``tcd_1g6_eco1``) adds ROW_LIMIT at
 0x007, which caps the detections of each output row. Releases 1.0 and 1.1
 have no such register, so software can tell the releases apart by a read of
 0x007, which gets status 3 there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Value
+   * - Register
+     - ROW_LIMIT at 0x007 (releases 1.0 and 1.1 answer status 3 there)
+   * - Field, reset
+     - [5:0], 32. ``rst_n`` sets it, ``ring_rst_n`` leaves it.
+   * - Legal values
+     - 1 to 32. A write outside them, or while STATUS[0] (busy), is refused
+       with status 2 and changes nothing. Reads are always served.
+   * - Effect
+     - Each output row emits at most ROW_LIMIT detections. Later candidates
+       of the row are popped and dropped in sorted order, and never written
+       into the kept list.
+   * - Stream rules
+     - Every row still ends with exactly one ``det_tlast`` beat, and a row
+       with no detection still sends its empty-row word.
+   * - Reset value
+     - At 32 the block behaves as release 1.0, beat for beat, because at
+       most 32 candidates reach suppression.
 
 Each output row emits at most ROW_LIMIT detections. Once a row has emitted
 that many, its later candidates are still taken in sorted order, but they

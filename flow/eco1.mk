@@ -26,6 +26,10 @@ eco-sources:
 
 synth: eco-sources
 
+# The patched RTL's netlist is the reference of the equivalence checks, so every build makes it.
+all: synth
+equiv: synth
+
 base:
 	$(MAKE) GRADE=$(BASE_GRADE) gds
 

@@ -76,18 +76,28 @@ the repair's sizes of the new cells around the keep net.
 Sign-off checks of the edited layouts
 =====================================
 
-R28 ran ``signoff run --only`` on the layouts of R26 and R27 (commit of the record), each group
-in its own output folder, while the ECO was developed.
+R28 is the sign-off command with ``--only`` on the layouts of R26 and R27, each run in its own
+output folder, on commit 2a8d2f5's files. Before the fix above, the same checks on the first
+edit passed slack and routing at both levels and failed only the first frozen table; those
+results are not counted here.
 
-==================================  ================================  =================================
-check                               tcd_eco1                          tcd_1g6_eco1
-==================================  ================================  =================================
-frozen                              PASS, 6 of 6                      PASS, 6 of 6
-slack                               PASS, 45 of 45                    PASS, 45 of 45
-routing                             PASS, 6 of 6                      PASS, 6 of 6
-lock, size, structure, design       not run                           PASS
-bench (12 runs), coverage           not run                           PASS, 16 of 16, 3 of 3
-==================================  ================================  =================================
+===============================================  ================================  =================================
+check                                            tcd_eco1                          tcd_1g6_eco1
+===============================================  ================================  =================================
+frozen                                           PASS, 6 of 6                      not run on the fixed edit
+equiv (final netlist against the patched RTL)    PASS, 6 of 6                      PASS, 6 of 6
+slack                                            PASS, 45 of 45, setup +11.5 ps,   not run on the fixed edit
+                                                 hold +10.2 ps
+routing                                          PASS, 6 of 6                      not run on the fixed edit
+lock, size, structure, design                    not run                           PASS
+bench (12 runs with ``row_limit``), coverage     not run                           PASS, 16 of 16 and 3 of 3
+mutants, gatesim                                 not run                           stopped unfinished after 36
+                                                                                   minutes, so that R29 ran alone
+===============================================  ================================  =================================
+
+The project's own checks on R27's layout: ``make checks`` passed (16 chains from 1,379 to 1,387
+flip-flops, 0.58%; SLVT 7.2%, RVT 72.3%; skew 36.5 ps against 62.5), and ``make scan-sim``
+shifted every chain of the edited netlist (chain 15, with seven new flip-flops, 1,387 bits).
 
 The frozen check counts neither fill that is taken out nor a cell sized in place as a change
 of placement or clock tree, and it fails an exception that matches no change. A first table

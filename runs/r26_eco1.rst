@@ -1,6 +1,6 @@
-==========================================
-R26 to R29: functional ECO 1, the row limit
-==========================================
+===========================================
+R26 to R30: functional ECO 1, the row limit
+===========================================
 
 Functional ECO 1 adds the register ROW_LIMIT and the row limit of the suppress unit to both
 released grades, as an edit of each grade's routed, recovered and filled database
@@ -104,3 +104,68 @@ of placement or clock tree, and it fails an exception that matches no change. A 
 that listed the 198 fill cells and 106 renamed fill of ``tcd_eco1`` failed with "304
 frozen.except names that match no change", so the table names only the 14 new registers, the
 clock tree's new sinks, and the rest stays in this record.
+
+R30: the grade's idle ratio at its own clock
+============================================
+
+Release 1.1 took the idle ratio of ``tcd_1g6`` from bench runs at 666.67 ps, because at 624
+and 625 ps the workload's netlist run reached its load window 40 and 26 ns after the RTL run.
+Traced cycle by cycle, the two runs first part at ``u_reg_bridge.u_ack_sync.first_stage``, at
+the ``ring_clk`` edge of 1438.870 ns in the workload run at ``+period_ns=0.625``:
+
+::
+
+    RTL                                  netlist (final.v, cell models, no timing checks)
+    1438.861 ns  clk rises, ack -> 1     1438.861 ns  clk rises
+    1438.870 ns  ring_clk rises          1438.870 ns  ring_clk rises
+    1438.870 ns  first_stage -> 1        1438.871 ns  ack -> 1, first_stage stays 0
+
+Nothing in the RTL, the netlist or the cell models is wrong. The bench works to 1 ps and
+toggles ``clk`` every half period, so 312.5 ps rounds to 313 ps and the run is at 626 ps. At an
+exact 625 ps every ``ring_clk`` edge stays 432.5 ps after a ``clk`` edge; at 626 ps the clocks
+drift 8 ps a ``ring_clk`` cycle, and now and then an edge of one lands within 10 ps after an
+edge of the other. The netlist's flip-flops switch 10 ps after their clock (the output delay
+that ``scripts/sim_cells.sh`` gives them against races in the zero-delay clock tree), so there
+the RTL samples the new value at the crossing and the netlist the old one. Both are legal at an
+asynchronous crossing, one ``ring_clk`` cycle apart. The workload starts its streams after
+about 290 ring writes, so the slips add up before its load window.
+
+=============================  ==================  =====================  ========================
+run, precision                 real period         RTL load start, ns     netlist load start, ns
+=============================  ==================  =====================  ========================
++period_ns=0.625, 1 ps         626 ps              189,280                189,306
++period_ns=0.624, 1 ps         624 ps              188,698                188,738
++period_ns=0.66667, 1 ps       666 ps              200,638                200,638
++period_ns=0.625, 100 fs       625 ps              188,977                188,977
+=============================  ==================  =====================  ========================
+
+The fix lies in how the simulator runs the power benches: ``make idle-power`` of the grade now
+runs at ``+period_ns=0.625`` with a time precision of 100 fs (``IDLE_POWER_PRECISION`` in
+``flow/grade_tcd_1g6.mk``, ``SIM_PRECISION`` in the simulator's make include, which stops on any
+other value). With it the RTL and netlist traces agree cycle for cycle after reset in both
+tests. R30, ``make idle-power GRADE=tcd_1g6`` with this change on release 1.1's build (a copy of
+commit 9351f8f with the change applied), passed at 625 ps: idle 3.841 mW against load 48.927 mW,
+7.85%. Without the precision setting the same run stops with the window mismatch (189,306
+against 189,280 ns). The ECO level ``tcd_1g6_eco1`` measures its idle ratio the same way in R29.
+
+Not done: the workload test could also start its streams at a fixed cycle, as the idle test
+does, which would keep the load window in place whatever the precision. That change belongs in
+the locked bench and is listed as a miss. Nothing checks that the RTL and netlist runs agree
+cycle by cycle beyond the windows' start and end, and the bench's own README still says that
+``+period_ns`` sets the period, while each half period is rounded to a whole picosecond.
+
+R29: make signoff of tcd_1g6_eco1 from a clean checkout
+=======================================================
+
+R29 is ``make signoff GRADE=tcd_1g6_eco1 SIGNOFF_ARGS="--record --release"`` from a clean clone
+of commit d274dc1 with an empty ``build/``, alone on the machine. It rebuilt ``tcd_1g6`` from the
+frozen RTL (its synthesized netlist and final DEF are byte-identical to those of R24's build),
+made the edit again (the ECO's final DEF is byte-identical to R27's), and passed every project
+script: the checks of the final layout, the early check, equivalence (eqcheck, 35 s), the scan
+shift of all 16 chains, the four-state reset, the three extra bench runs, the hand-off with
+release 1.0's footprint, the Liberty check over 180 arcs and the idle ratio at the grade's own
+625 ps, 7.89% (3.863 against 48.973 mW, load window 188,977 to 191,857 ns in both the RTL and
+the netlist run). The sign-off command then refused the two options together ("CI and releases
+compare figures with the record; write it in a run of your own"), so the sign-off run was
+started again in the same clone with ``--record`` alone. Its lines are in
+``runs/r29_signoff_1g6_eco1.txt``.

@@ -302,8 +302,7 @@ A review of the plan for functional ECO 1 (specification, section
 Functional ECO 1) took the row limit through ordinary operation, the limits
 of its range, the resets and the timing budgets, and took the database edit
 through the frozen checks, equivalence and the locked bench. Each fault was
-fixed in the plan before any work on the ECO. The status column is open
-until the covering runs of both ECO levels have passed.
+fixed in the plan before any work on the ECO. The status column names the runs that passed.
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +326,7 @@ until the covering runs of both ECO levels have passed.
        from the registered count. The keep that reaches the limit blocks the
        next candidate, and the keep decision gains no gate.
      - The row-limit tests of the ECO levels' bench
-     - open
+     - passes (bench ``row_limit``, R28 and R29)
    * - EC-2
      - Copying the synthesized cones of the new and changed registers puts a
        second copy of the keep reduction into the keep loop, because only
@@ -340,7 +339,7 @@ until the covering runs of both ECO levels have passed.
        D nets of the changed registers). No existing cone is copied.
      - The keep loop's slack before and after the edit, in the ECO record
        of both levels
-     - open
+     - recorded (R26, R27)
    * - EC-3
      - The release's synthesis gives the six ROW_LIMIT flip-flops their own
        clock gate, enabled by the accepted write. Hung on an existing leaf
@@ -352,7 +351,7 @@ until the covering runs of both ECO levels have passed.
        its unit's branch. No clock gate is added.
      - Equivalence of each ECO netlist with the patched RTL, and the
        read-back tests of the ECO levels' bench
-     - open
+     - passes (R28, R29)
    * - EC-4
      - Gates of the read multiplexer, of the status of 0x007 and of the
        previous-overlap cone are left driving nothing and removed, and
@@ -366,7 +365,7 @@ until the covering runs of both ECO levels have passed.
        placement or clock tree for the frozen check, which rejects an
        exception that matches no change, so they are kept in the ECO record.
      - The frozen check of both ECO levels
-     - open
+     - passes (R28, R29)
    * - EC-5
      - The release bench reads and writes 0x007 in its ring test and
        expects status 3. With the row limit the read answers 32 and a write
@@ -375,7 +374,7 @@ until the covering runs of both ECO levels have passed.
      - The patch edits the bench's build copy: 0x007 leaves the unmapped
        list, and the row-limit tests are added. ``tb/`` stays unchanged.
      - The ECO levels' bench runs
-     - open
+     - passes (R28, R29)
 
 Also worked through with no fault: the count clears at row start, a cycle
 before the first pop, and the write rules and status codes agree with the

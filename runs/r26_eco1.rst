@@ -33,22 +33,22 @@ cells were locked from the edit to the end of the routing stage's repair, so the
 only new cells, and none of the base's cells moved or changed size. The "renamed" fill is new
 fill that took the name of fill taken out elsewhere in its row.
 
-=================================  ===========  ===============
-class                              tcd_eco1     tcd_1g6_eco1
-=================================  ===========  ===============
-scan flip-flops added              14           14
-logic gates added                  56           57
-inverters added                    16           22
-buffers added (repair and hold)    163          201
-base cells removed or resized      0            0
-base cells moved                   0            0
-fill taken out                     198          247
-fill laid again                    238          302
-fill renamed                       106          124
-nets routed again                  290          357
-router violations                  0            0
-flip-flops per chain               9: 1, 10: 6, 15: 7       9: 3, 10: 4, 15: 7
-=================================  ===========  ===============
+=================================  ======================  ======================
+class                              tcd_eco1                tcd_1g6_eco1
+=================================  ======================  ======================
+scan flip-flops added              14                      14
+logic gates added                  56                      57
+inverters added                    16                      22
+buffers added (repair and hold)    163                     201
+base cells removed or resized      0                       0
+base cells moved                   0                       0
+fill taken out                     198                     247
+fill laid again                    238                     302
+fill renamed                       106                     124
+nets routed again                  290                     357
+router violations                  0                       0
+flip-flops per chain               9: 1, 10: 6, 15: 7      9: 3, 10: 4, 15: 7
+=================================  ======================  ======================
 
 The chains were 1,379 and 1,380 flip-flops long; the longest is now 1,387, a spread of 0.58%.
 
@@ -169,3 +169,15 @@ the netlist run). The sign-off command then refused the two options together ("C
 compare figures with the record; write it in a run of your own"), so the sign-off run was
 started again in the same clone with ``--record`` alone. Its lines are in
 ``runs/r29_signoff_1g6_eco1.txt``.
+
+The sign-off run with ``--record`` gave ``SIGNOFF PASS tcd_1g6_eco1: 29 passed; not applicable:
+antenna, rebuilt, levels, faults, record`` and wrote the level's 18 rows to ``runs/signoff.csv``.
+Setup at SS is +5.0 ps and hold +12.5 ps; the worst setup endpoint is the template input path
+``tmpl_tdata[43]`` into ``u_template_buffer.entry_data[43]`` (``feat_tdata[42]`` next), where
+release 1.1 had +12.2 ps on a PE product. The port budgets hang on the mean clock arrival of
+the registers, which the 14 new sinks and the ECO's repair move; that cause was not analysed
+further. The mutant check passed with the four survivors of release 1.0 and none in the new
+logic; gatesim passed 24 of 24 runs, the bench 16 of 16 items with ``row_limit``, frozen 6 of 6,
+equiv 6 of 6 against the patched RTL's netlist (81,342 cells), DRC on its sample of windows.
+The release run with ``--release`` did not follow: there was no time left in the session after
+the record run, and it is open.

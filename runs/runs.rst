@@ -36,7 +36,7 @@ R25    324ee44   tcd: make signoff, clean       GDS                +10.9     0  
 R26    2a8d2f5   tcd_eco1: ECO on tcd           GDS                +6.65     0          +10.63    n/a       0      n/a
 R27    2a8d2f5   tcd_1g6_eco1: ECO on tcd_1g6   GDS                +7.04     0          +12.69    n/a       0      n/a
 R28    2a8d2f5   ECO levels: partial sign-off   GDS                +11.5     0          +10.2     n/a       0      n/a
-R29    d274dc1   tcd_1g6_eco1: make signoff     GDS                running   running    running   n/a       n/a    n/a     
+R29    d274dc1   tcd_1g6_eco1: make signoff     GDS                +5.0      0          +12.5     n/a       0      14,739
 R30    9351f8f   tcd_1g6: idle power at 625 ps  GDS                n/a       n/a        n/a       n/a       n/a    n/a
 =====  ========  ==============================  =================  ========  =========  ========  ========  =====  ===========
 

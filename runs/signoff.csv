@@ -35,3 +35,21 @@ tcd_1g6,setup_slack_ns,0.012219
 tcd_1g6,synth_cells,81227
 tcd_1g6,timed_endpoints,99166
 tcd_1g6,wire_length_um,587517
+tcd_1g6_eco1,bench_group_cycles,576
+tcd_1g6_eco1,bench_idle_end_ns,11541
+tcd_1g6_eco1,bench_idle_start_ns,7797
+tcd_1g6_eco1,bench_load_end_ns,191566
+tcd_1g6_eco1,bench_load_start_ns,188691
+tcd_1g6_eco1,cell_area_um2,14738.9
+tcd_1g6_eco1,core_area_um2,49042.5
+tcd_1g6_eco1,die_area_um2,51015.6
+tcd_1g6_eco1,excepted_endpoints,234
+tcd_1g6_eco1,exceptions,12
+tcd_1g6_eco1,hold_slack_ns,0.012536
+tcd_1g6_eco1,max_delays_ns,10.625
+tcd_1g6_eco1,period_ns,0.625
+tcd_1g6_eco1,power_mw,185.784
+tcd_1g6_eco1,setup_slack_ns,0.005019
+tcd_1g6_eco1,synth_cells,81342
+tcd_1g6_eco1,timed_endpoints,99222
+tcd_1g6_eco1,wire_length_um,592469

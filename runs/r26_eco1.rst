@@ -181,3 +181,15 @@ logic; gatesim passed 24 of 24 runs, the bench 16 of 16 items with ``row_limit``
 equiv 6 of 6 against the patched RTL's netlist (81,342 cells), DRC on its sample of windows.
 The release run with ``--release`` did not follow: there was no time left in the session after
 the record run, and it is open.
+
+Pictures
+========
+
+``runs/tcd_eco1_cells.png`` and ``runs/tcd_1g6_eco1_cells.png`` are the final layouts of R26 and
+R27 (R27's final DEF is R29's), drawn by ``python3 scripts/eco_picture.py final.def changes.txt
+PICTURE`` from the build's ``eco`` folder: standard cells in grey and the cells that the ECO
+added, fill aside, as red squares. They cluster beside the register unit and the suppress unit;
+the scattered ones are hold buffers on the scan links of the new flip-flops and repair buffers
+on the long nets from the bridge's registers. Of the added cells whose names ``changes.txt``
+lists, the 14 new flip-flops carry escaped brackets in the DEF and are not matched, so they are
+not marked.

@@ -17,12 +17,12 @@ The bug that the netlist caught
 
 The first edit of R26 had the row's start decoded from the wrong polarity of the row-active
 register (``~row_active_n`` where the start is ``~row_active``), so the count never cleared
-to a row's start and stayed at zero. The project's equivalence job found it: eqcheck ended
+to a row's start and stayed at zero. The project's equivalence job found it: it ended
 without a proof and named ``det_tdata`` as the points that differ. A netlist run of the ECO
 bench's ``limit_values`` test on the edited netlist then failed with 105 errors, every one a
 detection that the limit should have dropped. After the fix in ``flow/eco1_logic.sv`` both
 levels were edited again from their base databases (R26, R27 below), ``limit_values`` passed
-on the netlist of ``tcd_eco1``, and eqcheck proved the routed netlist of ``tcd_eco1`` equal
+on the netlist of ``tcd_eco1``, and the equivalence job proved the routed netlist of ``tcd_eco1`` equal
 to the patched RTL in about a minute (``EQUIVALENT (exit 0)``).
 
 R26 and R27: the edit of each grade
@@ -161,7 +161,7 @@ R29 is ``make signoff GRADE=tcd_1g6_eco1 SIGNOFF_ARGS="--record --release"`` fro
 of commit d274dc1 with an empty ``build/``, alone on the machine. It rebuilt ``tcd_1g6`` from the
 frozen RTL (its synthesized netlist and final DEF are byte-identical to those of R24's build),
 made the edit again (the ECO's final DEF is byte-identical to R27's), and passed every project
-script: the checks of the final layout, the early check, equivalence (eqcheck, 35 s), the scan
+script: the checks of the final layout, the early check, equivalence (the project's job, 35 s), the scan
 shift of all 16 chains, the four-state reset, the three extra bench runs, the hand-off with
 release 1.0's footprint, the Liberty check over 180 arcs and the idle ratio at the grade's own
 625 ps, 7.89% (3.863 against 48.973 mW, load window 188,977 to 191,857 ns in both the RTL and

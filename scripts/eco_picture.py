@@ -17,7 +17,8 @@ arguments = parser.parse_args()
 try:
     units, die, _ = def_reader.header(arguments.def_file)
     components = def_reader.components(arguments.def_file)
-    added = {line.split()[1] for line in open(arguments.changes) if line.startswith("added ")
+    # changes.txt writes names as Tcl words: an escaped name stands in braces there and bare in the DEF
+    added = {line.split()[1].strip("{}") for line in open(arguments.changes) if line.startswith("added ")
              and "FILLER" not in line and "DECAP" not in line}
 except (OSError, def_reader.ParseError, ValueError, IndexError) as error:
     print(f"eco picture FAIL: {error}")
@@ -60,3 +61,6 @@ with open(arguments.picture, "wb") as out:
     out.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", arguments.width, height, 8, 2, 0, 0, 0))
               + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 print(f"eco picture: {marked} added cells marked of {len(added)}")
+if marked != len(added):
+    print("eco picture FAIL: added cells missing from the DEF")
+    sys.exit(1)

@@ -786,8 +786,13 @@ The edit runs in the make stages ``eco_logic``, ``eco_plan``, ``eco`` and
    stitched into the scan chain in front of that neighbour, and the chains
    go from 1,379 or 1,380 flip-flops to at most 1,387.
 #. The new cells are legalized with every cell of the start locked.
-#. Setup and hold are repaired only on the new cells and the cells that share
-   a net with them, and every other cell is held as it is.
+#. Setup is repaired on the new cells and the cells that share a net with
+   them, and every start cell is held in place and size. Hold repair is not
+   held to that scope: it also pads endpoints across the block that meet hold
+   narrowly, with buffers on the base's nets (22 at ``tcd_eco1``, 80 at
+   ``tcd_1g6_eco1``). This departs from the plan's repair on the ECO's cells
+   and their neighbours; limiting hold repair to the ECO's fan-in and fan-out
+   is open.
 #. The changed nets are routed again incrementally, and the router's
    violations are checked.
 #. Fill goes back unchanged wherever no new or resized cell stands, new fill

@@ -1,5 +1,5 @@
 ===========================================
-R26 to R30: functional ECO 1, the row limit
+R26 to R33: functional ECO 1, the row limit
 ===========================================
 
 Functional ECO 1 adds the register ROW_LIMIT and the row limit of the suppress unit to both
@@ -37,18 +37,25 @@ fill that took the name of fill taken out elsewhere in its row.
 class                              tcd_eco1                tcd_1g6_eco1
 =================================  ======================  ======================
 scan flip-flops added              14                      14
-logic gates added                  56                      57
+logic gates added                  57                      57
 inverters added                    16                      22
-buffers added (repair and hold)    163                     201
+buffers added (repair and hold)    92                      201
 base cells removed or resized      0                       0
 base cells moved                   0                       0
-fill taken out                     198                     247
-fill laid again                    238                     302
-fill renamed                       106                     124
-nets routed again                  290                     357
+fill taken out                     150                     247
+fill laid again                    155                     302
+fill renamed                       59                      124
+nets routed again                  291                     357
 router violations                  0                       0
 flip-flops per chain               9: 1, 10: 6, 15: 7      9: 3, 10: 4, 15: 7
 =================================  ======================  ======================
+
+The figures are those of ``make eco-record`` on R31's build of ``tcd_eco1``, whose final DEF is
+R26's byte for byte, and on R29's build of ``tcd_1g6_eco1``. The first version of this table gave
+the counts of an earlier edit of ``tcd_eco1``, not of the final one (56 gates, 163 buffers, 198 fill taken
+out, 238 laid again, 106 renamed, 290 nets); the counts above replace them. The sign-off
+command's own goals count 179 and 294 added cells (edit and repair, fill aside), none removed,
+resized or moved, and 313 and 565 nets routed again, by its own comparison of the nets.
 
 The chains were 1,379 and 1,380 flip-flops long; the longest is now 1,387, a spread of 0.58%.
 
@@ -101,7 +108,7 @@ shifted every chain of the edited netlist (chain 15, with seven new flip-flops, 
 
 The frozen check counts neither fill that is taken out nor a cell sized in place as a change
 of placement or clock tree, and it fails an exception that matches no change. A first table
-that listed the 198 fill cells and 106 renamed fill of ``tcd_eco1`` failed with "304
+that listed the 198 fill cells and 106 renamed fill of an earlier edit of ``tcd_eco1`` failed with "304
 frozen.except names that match no change", so the table names only the 14 new registers, the
 clock tree's new sinks, and the rest stays in this record.
 
@@ -174,22 +181,75 @@ The sign-off run with ``--record`` gave ``SIGNOFF PASS tcd_1g6_eco1: 29 passed; 
 antenna, rebuilt, levels, faults, record`` and wrote the level's 18 rows to ``runs/signoff.csv``.
 Setup at SS is +5.0 ps and hold +12.5 ps; the worst setup endpoint is the template input path
 ``tmpl_tdata[43]`` into ``u_template_buffer.entry_data[43]`` (``feat_tdata[42]`` next), where
-release 1.1 had +12.2 ps on a PE product. The port budgets hang on the mean clock arrival of
-the registers, which the 14 new sinks and the ECO's repair move; that cause was not analysed
-further. The mutant check passed with the four survivors of release 1.0 and none in the new
+release 1.1 had +12.2 ps on a PE product; the cause is read below.
+The mutant check passed with the four survivors of release 1.0 and none in the new
 logic; gatesim passed 24 of 24 runs, the bench 16 of 16 items with ``row_limit``, frozen 6 of 6,
 equiv 6 of 6 against the patched RTL's netlist (81,342 cells), DRC on its sample of windows.
 The release run with ``--release`` did not follow: there was no time left in the session after
 the record run, and it is open.
 
+R31: make signoff of tcd_eco1 from a clean checkout
+===================================================
+
+R31 is ``make signoff GRADE=tcd_eco1 SIGNOFF_ARGS=--record`` from a clean clone of commit
+8e91c80 with an empty ``build/``, alone on the machine, 19:46 to 22:03 UTC. It rebuilt ``tcd``
+from the frozen RTL (synthesized netlist and final DEF byte-identical to R25's build of commit
+324ee44) and made the edit again (final DEF byte-identical to R26's), then passed every project
+script: the checks of the final layout (16 chains, 0.58%; SLVT 5.2%, RVT 77.7%; skew 28.1 ps
+against 66.7), the early check, equivalence (the project's job, 58 s), the scan shift, the
+four-state reset, the three extra bench runs, the hand-off with release 1.0's footprint, the
+Liberty check (0.38 ps at most over 180 arcs) and the idle ratio, 6.77% (3.040 against
+44.882 mW). The sign-off run gave ``SIGNOFF PASS tcd_eco1: 29 passed; not applicable: antenna,
+rebuilt, levels, faults, record`` and wrote the level's 18 rows to ``runs/signoff.csv``: setup
++11.5 ps at SS (``scan_in[13]``), hold +10.2 ps at FF (from ``u_regs.row_limit[1]``, a new
+flip-flop, on a scan link), bench 16 of 16, gatesim 24 of 24, frozen 6 of 6, equiv 6 of 6,
+mutants with the four survivors of release 1.0, DRC on its sample of windows, and the ECO's
+goals 7 of 7 (179 cells added, none removed, resized or moved, 313 nets routed again). Its lines
+are in ``runs/r31_signoff_tcd_eco1.txt``.
+
+In the same clone after R31, ``make GRADE=tcd handoff`` wrote release 1.0's hand-off again, and
+``make GRADE=tcd_1g6 handoff`` release 1.1's on the ``tcd_1g6`` build that R33 made there (its
+synthesized netlist and final DEF byte-identical to R24's build). The abstract LEFs, netlists,
+SPEF files, the three Liberty models and the SDC files of both are byte-identical to those of
+R25's and R24's builds (commit 324ee44); the GDS files differ only in the time stamps of their
+library and structure records (a record-by-record comparison).
+
+R29's worst setup path: the cause
+=================================
+
+Read from R29's sign-off timing at SS (``timing/func/SS/setup.rpt`` and ``sta.tsv`` of its
+sign-off folder), R24's sign-off timing of ``tcd_1g6``, the ECO's ``changes.txt`` and the logs
+of the ECO's stages, with the connections of each added hold buffer taken from the final DEF.
+
+- The endpoint ``u_template_buffer.entry_data[43]`` from ``tmpl_tdata[43]`` had +31.0 ps in R24
+  and has +5.0 ps in R29. The clock tree is frozen, and the budget's reference arrival moved by
+  under 1 ps (0.3438 ns in R24's report, 0.3443 ns in R29's). In release 1.1's final DEF the
+  port drives ``hold12955``; in the ECO's, it drives ``hold15586`` (BUFx2, 25.7 ps in R29's path),
+  one of the ECO's added cells, which drives ``hold12955``.
+- The ECO's repair inserts hold buffers wherever the router's hold repair pads: it found no hold
+  violation, but padded the endpoints that meet hold "too narrowly for coupling and variation"
+  (its default margin): 28 buffers in the ``eco`` stage and 52 in ``eco_route`` at
+  ``tcd_1g6_eco1``, 22 in all at ``tcd_eco1``. The ``dont_touch`` on the base's cells keeps
+  them in place and size, but does not keep buffers off the base's nets, so most of these
+  buffers sit on paths far from the new logic: template and feature input ports, scan inputs,
+  the window and parameter registers' scan links.
+- This is a departure from the plan's repair "on the ECO's cells and their neighbours". Every
+  target still holds (the added-cell and rerouted-net goals passed, and setup is +5.0 ps), but
+  the hold padding cost the port path 26 ps of setup that release 1.1 had.
+- The fix for a next ECO round: limit hold repair to the endpoints in the ECO's fan-out and
+  fan-in, and give the repair a hold margin just under zero outside them. It was not made here:
+  it changes both ECO layouts, and the sign-off and release runs of both levels would have to be
+  made again.
+
 Pictures
 ========
 
-``runs/tcd_eco1_cells.png`` and ``runs/tcd_1g6_eco1_cells.png`` are the final layouts of R26 and
-R27 (R27's final DEF is R29's), drawn by ``python3 scripts/eco_picture.py final.def changes.txt
-PICTURE`` from the build's ``eco`` folder: standard cells in grey and the cells that the ECO
-added, fill aside, as red squares. They cluster beside the register unit and the suppress unit;
-the scattered ones are hold buffers on the scan links of the new flip-flops and repair buffers
-on the long nets from the bridge's registers. Of the added cells whose names ``changes.txt``
-lists, the 14 new flip-flops carry escaped brackets in the DEF and are not matched, so they are
-not marked.
+``runs/tcd_eco1_cells.png`` and ``runs/tcd_1g6_eco1_cells.png`` are the final layouts of R31 and
+R29 (R31's final DEF is R26's, R29's is R27's), drawn by ``python3 scripts/eco_picture.py
+final.def changes.txt PICTURE`` from the build's ``eco`` folder: standard cells in grey and the
+cells that the ECO added, fill aside, as red squares: 179 and 294, the 14 new flip-flops among
+them. They cluster beside the register unit and the suppress unit; the scattered ones are hold
+buffers (section on R29's worst setup path) and repair buffers on the long nets from the
+bridge's registers. The first version of the script missed the 14 flip-flops, whose names
+``changes.txt`` writes in braces; it now strips them and fails when an added cell is missing
+from the DEF (seen failing on a changes file with one name that the DEF lacks).

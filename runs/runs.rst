@@ -27,26 +27,29 @@ R16    3f243c6   make signoff, clean, recorded   GDS                +10.9     0 
 R17    928cc2b   release run on R16, cut off     GDS                n/a       n/a        n/a       n/a       n/a    n/a
 R18    356ee8b   make signoff, clean, recorded   GDS                +10.9     0          +12.2     0         0      14,469
 R19    356ee8b   release run on R18              GDS                +10.9     0          +12.2     0         0      14,469
-R20    efe2482   tcd_1g6: present flow at 625   GDS                +4.6      0          +13.4     0         0      n/a
-R21    f8b1b9c   tcd_1g6: margin 10, pins       GDS                +12.2     0          +12.5     0         0      14,712
-R22    1c4d206   tcd_1g6: make signoff, clean   GDS                +12.2     0          +12.5     0         0      14,712
-R23    1c4d206   tcd_1g6: release run, cut off  GDS                n/a       n/a        n/a       n/a       n/a    n/a
-R24    324ee44   tcd_1g6: signoff, release      GDS                +12.2     0          +12.5     0         0      14,712
-R25    324ee44   tcd: make signoff, clean       GDS                +10.9     0          +12.2     0         0      14,469
-R26    2a8d2f5   tcd_eco1: ECO on tcd           GDS                +6.65     0          +10.63    n/a       0      n/a
-R27    2a8d2f5   tcd_1g6_eco1: ECO on tcd_1g6   GDS                +7.04     0          +12.69    n/a       0      n/a
-R28    2a8d2f5   ECO levels: partial sign-off   GDS                +11.5     0          +10.2     n/a       0      n/a
-R29    d274dc1   tcd_1g6_eco1: make signoff     GDS                +5.0      0          +12.5     n/a       0      14,739
-R30    9351f8f   tcd_1g6: idle power at 625 ps  GDS                n/a       n/a        n/a       n/a       n/a    n/a
+R20    efe2482   tcd_1g6: present flow at 625    GDS                +4.6      0          +13.4     0         0      n/a
+R21    f8b1b9c   tcd_1g6: margin 10, pins        GDS                +12.2     0          +12.5     0         0      14,712
+R22    1c4d206   tcd_1g6: make signoff, clean    GDS                +12.2     0          +12.5     0         0      14,712
+R23    1c4d206   tcd_1g6: release run, cut off   GDS                n/a       n/a        n/a       n/a       n/a    n/a
+R24    324ee44   tcd_1g6: signoff, release       GDS                +12.2     0          +12.5     0         0      14,712
+R25    324ee44   tcd: make signoff, clean        GDS                +10.9     0          +12.2     0         0      14,469
+R26    2a8d2f5   tcd_eco1: ECO on tcd            GDS                +6.65     0          +10.63    n/a       0      n/a
+R27    2a8d2f5   tcd_1g6_eco1: ECO on tcd_1g6    GDS                +7.04     0          +12.69    n/a       0      n/a
+R28    2a8d2f5   ECO levels: partial sign-off    GDS                +11.5     0          +10.2     n/a       0      n/a
+R29    d274dc1   tcd_1g6_eco1: make signoff      GDS                +5.0      0          +12.5     n/a       0      14,739
+R30    9351f8f   tcd_1g6: idle power at 625 ps   GDS                n/a       n/a        n/a       n/a       n/a    n/a
+R31    8e91c80   tcd_eco1: make signoff, rec.    GDS                +11.5     0          +10.2     n/a       0      14,487
 =====  ========  ==============================  =================  ========  =========  ========  ========  =====  ===========
 
 R01 ran on the RTL just before its first commit, and R02 on b8847e7 itself. The records:
 r01_first_synthesis.rst (R01, R02's count and outline), r02_placed_timing.rst (R02 and the RTL
 fixes), r03_function.rst (R03), r05_signoff.rst (R04 to R06), r07_idle_recovery.rst (R07 to R12),
 r13_closure.rst (R13 to R15), r16_release.rst (R16 to R19), r20_grade_1g6.rst (R20 to R25, the
-1.6 GHz grade ``tcd_1g6`` and the rebuilt ``tcd``), r26_eco1.rst (R26 to R30, functional ECO 1, and the grade's idle ratio at 625 ps).
+1.6 GHz grade ``tcd_1g6`` and the rebuilt ``tcd``), r26_eco1.rst (R26 to R33, functional ECO 1, the grade's idle ratio at 625 ps, and the ECO levels'
+sign-off and release runs).
 R26's and R27's slacks are the flow's own extraction after the ECO's routing stage (R26's WNS is
-the keep loop's previous-overlap bit), and R28's row gives ``tcd_eco1``'s sign-off figures. R13 and R14 were built from the working tree on the way to
+the keep loop's previous-overlap bit), R28's row gives ``tcd_eco1``'s partial sign-off figures, and from R29 on the rows give the sign-off
+command's. R13 and R14 were built from the working tree on the way to
 commit 7b566cf, with the flow differences that their record gives. The sign-off command's
 slack and electrical checks passed on R15 (setup +10.9 ps, hold +12.2 ps).
 From R08 on, "placed" timing is after setup repair at placement (+20.5 ps), and WNS and hold

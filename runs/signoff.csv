@@ -53,3 +53,21 @@ tcd_1g6_eco1,setup_slack_ns,0.005019
 tcd_1g6_eco1,synth_cells,81342
 tcd_1g6_eco1,timed_endpoints,99222
 tcd_1g6_eco1,wire_length_um,592469
+tcd_eco1,bench_group_cycles,576
+tcd_eco1,bench_idle_end_ns,12227
+tcd_eco1,bench_idle_start_ns,8231
+tcd_eco1,bench_load_end_ns,203692
+tcd_eco1,bench_load_start_ns,200624
+tcd_eco1,cell_area_um2,14487.4
+tcd_eco1,core_area_um2,49042.5
+tcd_eco1,die_area_um2,51015.6
+tcd_eco1,excepted_endpoints,234
+tcd_eco1,exceptions,12
+tcd_eco1,hold_slack_ns,0.010226
+tcd_eco1,max_delays_ns,10.6667
+tcd_eco1,period_ns,0.66667
+tcd_eco1,power_mw,173.283
+tcd_eco1,setup_slack_ns,0.011542
+tcd_eco1,synth_cells,80809
+tcd_eco1,timed_endpoints,99222
+tcd_eco1,wire_length_um,584907

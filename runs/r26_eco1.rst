@@ -214,6 +214,28 @@ SPEF files, the three Liberty models and the SDC files of both are byte-identica
 R25's and R24's builds (commit 324ee44); the GDS files differ only in the time stamps of their
 library and structure records (a record-by-record comparison).
 
+R32 and R33: the release runs
+=============================
+
+Both ran in R31's clone right after it, side by side. R32 is ``signoff run
+signoff/tcd_eco1.toml --release --out build/signoff/tcd_eco1_release -j 4`` on R31's build.
+R33 is ``make signoff GRADE=tcd_1g6_eco1 SIGNOFF_ARGS=--release`` in the same clone: it built
+``tcd_1g6`` and the ECO level there (``tcd_1g6``'s synthesized netlist and final DEF
+byte-identical to R24's build, the ECO's final DEF to R29's), passed every project script again with R29's figures (idle
+ratio 7.89%, the same windows), and then ran the sign-off command with the release bars, whose
+record check compares the figures with R29's rows of ``runs/signoff.csv``.
+
+R32 passed its first 20 checks (lock to sdc) and was then killed by the kernel for want of
+memory at 22:35 UTC, three minutes after R33's sign-off run had started: each sign-off process
+held about 24 GB, and the machine has 47 GB. R32 gave no verdict, and it was not run again,
+since a whole run takes close to two hours and the session had not that much time left.
+R33 gave ``SIGNOFF PASS tcd_1g6_eco1: 30 passed; not applicable: antenna, rebuilt, levels,
+faults`` at 00:26 UTC: its record check held 20 figures to R29's rows, and setup (+5.0 ps),
+hold (+12.5 ps), cell area (14,739 um2) and power (185.8 mW) are R29's. Gatesim passed 24 of 24,
+mutants with the four survivors of release 1.0, DRC on its sample of windows. R33's sign-off run
+shared the machine with R32 for its first three minutes and with a CI dry run for about half an
+hour. Its lines are in ``runs/r33_release_1g6_eco1.txt``.
+
 R29's worst setup path: the cause
 =================================
 

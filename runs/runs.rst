@@ -39,6 +39,8 @@ R28    2a8d2f5   ECO levels: partial sign-off    GDS                +11.5     0 
 R29    d274dc1   tcd_1g6_eco1: make signoff      GDS                +5.0      0          +12.5     n/a       0      14,739
 R30    9351f8f   tcd_1g6: idle power at 625 ps   GDS                n/a       n/a        n/a       n/a       n/a    n/a
 R31    8e91c80   tcd_eco1: make signoff, rec.    GDS                +11.5     0          +10.2     n/a       0      14,487
+R32    8e91c80   tcd_eco1: release run, killed   GDS                n/a       n/a        n/a       n/a       n/a    n/a
+R33    8e91c80   tcd_1g6_eco1: signoff, release  GDS                +5.0      0          +12.5     n/a       0      14,739
 =====  ========  ==============================  =================  ========  =========  ========  ========  =====  ===========
 
 R01 ran on the RTL just before its first commit, and R02 on b8847e7 itself. The records:

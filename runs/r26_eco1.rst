@@ -1,5 +1,5 @@
 ===========================================
-R26 to R33: functional ECO 1, the row limit
+R26 to R34: functional ECO 1, the row limit
 ===========================================
 
 Functional ECO 1 adds the register ROW_LIMIT and the row limit of the suppress unit to both
@@ -235,6 +235,21 @@ hold (+12.5 ps), cell area (14,739 um2) and power (185.8 mW) are R29's. Gatesim 
 mutants with the four survivors of release 1.0, DRC on its sample of windows. R33's sign-off run
 shared the machine with R32 for its first three minutes and with a CI dry run for about half an
 hour. Its lines are in ``runs/r33_release_1g6_eco1.txt``.
+
+R34: the release run of tcd_eco1
+================================
+
+R34 is ``make signoff GRADE=tcd_eco1 SIGNOFF_ARGS=--release`` from a clean clone of commit
+1c95968 with an empty ``build/``, alone on the machine, 00:59 to 04:24 UTC. It built ``tcd`` and
+the ECO level again and passed every project script with R31's figures (16 chains, 0.58%; skew
+28.1 ps; equivalence in 58 s; idle ratio 6.77%, the same windows). The sign-off run with the
+release bars gave ``SIGNOFF PASS tcd_eco1: 30 passed; not applicable: antenna, rebuilt, levels,
+faults``. Its record check held 20 figures to R31's rows, and setup (+11.5 ps), hold (+10.2 ps),
+cell area (14,487 um2) and power (173.28 mW) are R31's. Gatesim passed 24 of 24, mutants with
+the four survivors of release 1.0, DRC on its sample of windows. The run took 3 h 24 min
+against R31's 2 h 17 min, most of the difference in gatesim (9,696 s into the sign-off run
+against 5,738 s). Its lines are in ``runs/r34_release_tcd_eco1.txt``. The base grade's netlist
+and final DEF of this clone were not compared with earlier builds, since none was kept.
 
 R29's worst setup path: the cause
 =================================

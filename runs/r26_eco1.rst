@@ -1,5 +1,5 @@
 ===========================================
-R26 to R34: functional ECO 1, the row limit
+R26 to R36: functional ECO 1, the row limit
 ===========================================
 
 Functional ECO 1 adds the register ROW_LIMIT and the row limit of the suppress unit to both
@@ -273,10 +273,51 @@ of the ECO's stages, with the connections of each added hold buffer taken from t
 - This is a departure from the plan's repair "on the ECO's cells and their neighbours". Every
   target still holds (the added-cell and rerouted-net goals passed, and setup is +5.0 ps), but
   the hold padding cost the port path 26 ps of setup that release 1.1 had.
-- The fix for a next ECO round: limit hold repair to the endpoints in the ECO's fan-out and
-  fan-in, and give the repair a hold margin just under zero outside them. It was not made here:
-  it changes both ECO layouts, and the sign-off and release runs of both levels would have to be
-  made again.
+- The fix for a next ECO round: keep hold repair off the nets outside the ECO's scope. It was
+  tried in R35 and R36 (next section) and not adopted: it changes both ECO layouts, and the
+  sign-off and release runs of both levels would have to be made again.
+
+R35 and R36: hold repair held to the ECO's scope (trial)
+========================================================
+
+R35 (``tcd_eco1``) and R36 (``tcd_1g6_eco1``) tried the fix of the previous section on commit
+4f503cb, with ``flow/eco.tcl`` and ``flow/eco_route.tcl`` changed in the working tree only. Each
+net that joins no cell of the ECO's repair scope (the new cells and the cells that share a net
+with them) was marked ``dont_touch`` for the hold repair of the ``eco`` stage and for the whole
+repair after routing, and cleared afterwards:
+
+.. code-block:: tcl
+
+   foreach name $outside_nets {
+     [$block findNet $name] setDoNotTouch 1
+   }
+
+A first version that also held these nets during the ``eco`` stage's setup repair left the keep
+loop at -5.90 ps at ``tcd_eco1`` (``make eco-record``), so setup repair there must reach past
+the neighbours. The second version, below, gave no router violation at either level, and
+``signoff run --only slack`` (in its own output folder) passed every slack item at both:
+
+=============================  ====================  ====================  ====================  ====================
+figure                         tcd_eco1, R31         tcd_eco1, R35         tcd_1g6_eco1, R29     tcd_1g6_eco1, R36
+=============================  ====================  ====================  ====================  ====================
+buffers added                  92                    72                    207                   107
+of them, hold buffers          22                    2                     80                    4
+cells added, fill aside        179                   159                   294                   200
+nets routed again (own count)  291                   251                   357                   302
+keep loop at SS after          +6.65 ps              +4.74 ps              +11.96 ps             +9.09 ps
+setup at SS                    +11.5 ps              +11.1 ps              +5.0 ps               +12.2 ps
+hold at FF                     +10.2 ps              +10.2 ps              +12.5 ps              +12.5 ps
+=============================  ====================  ====================  ====================  ====================
+
+At ``tcd_1g6_eco1`` the worst setup path is again release 1.1's own (``u_array`` into a
+processing element's product register, +12.2 ps as in R24), and the port path from
+``tmpl_tdata[43]`` is no longer padded. At ``tcd_eco1`` the worst paths keep their endpoints
+(``scan_in[13]``, and hold from the new ``u_regs.row_limit[1]``). The change was not adopted in
+release 1.2. It changes both ECO layouts, so the frozen tables' exceptions, the ``--record`` runs
+and the release runs of both levels would all have to be made again, four sign-off runs of two
+to three and a half hours each on this machine. Only the slack group, the router's check and the
+ECO record were run on these layouts; the frozen, DRC, LVS, bench, gate-level and every other
+check were not.
 
 Pictures
 ========

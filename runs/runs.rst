@@ -42,13 +42,15 @@ R31    8e91c80   tcd_eco1: make signoff, rec.    GDS                +11.5     0 
 R32    8e91c80   tcd_eco1: release run, killed   GDS                n/a       n/a        n/a       n/a       n/a    n/a
 R33    8e91c80   tcd_1g6_eco1: signoff, release  GDS                +5.0      0          +12.5     n/a       0      14,739
 R34    1c95968   tcd_eco1: signoff, release      GDS                +11.5     0          +10.2     n/a       0      14,487
+R35    4f503cb   tcd_eco1: scoped hold, trial    GDS                +11.1     0          +10.2     n/a       0      n/a
+R36    4f503cb   tcd_1g6_eco1: scoped hold, tr.  GDS                +12.2     0          +12.5     n/a       0      n/a
 =====  ========  ==============================  =================  ========  =========  ========  ========  =====  ===========
 
 R01 ran on the RTL just before its first commit, and R02 on b8847e7 itself. The records:
 r01_first_synthesis.rst (R01, R02's count and outline), r02_placed_timing.rst (R02 and the RTL
 fixes), r03_function.rst (R03), r05_signoff.rst (R04 to R06), r07_idle_recovery.rst (R07 to R12),
 r13_closure.rst (R13 to R15), r16_release.rst (R16 to R19), r20_grade_1g6.rst (R20 to R25, the
-1.6 GHz grade ``tcd_1g6`` and the rebuilt ``tcd``), r26_eco1.rst (R26 to R34, functional ECO 1, the grade's idle ratio at 625 ps, and the ECO levels'
+1.6 GHz grade ``tcd_1g6`` and the rebuilt ``tcd``), r26_eco1.rst (R26 to R36, functional ECO 1, the grade's idle ratio at 625 ps, and the ECO levels'
 sign-off and release runs).
 R26's and R27's slacks are the flow's own extraction after the ECO's routing stage (R26's WNS is
 the keep loop's previous-overlap bit), R28's row gives ``tcd_eco1``'s partial sign-off figures, and from R29 on the rows give the sign-off

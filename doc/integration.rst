@@ -376,10 +376,13 @@ BUFx2 of the SoC, and every output drives 10 fF.
 Resets
 ======
 
-``rst_n`` and ``ring_rst_n`` are active low and may be asserted and released
-at any time, because each has its own synchronizer in the block. Each must be
-held for its minimum length, which covers both clocks because each reset
-must be seen in the other domain.
+``rst_n`` and ``ring_rst_n`` are active low, and each has its own
+synchronizer in the block. ``rst_n`` may be asserted and released at any
+time. ``ring_rst_n`` is timed as a ring input, with the ring budget against
+``ring_clk``, and the timing models give it setup and hold arcs, so the SoC
+drives it from a flip-flop on ``ring_clk``. Each must be held for its
+minimum length, which covers both clocks because each reset must be seen in
+the other domain.
 
 .. list-table::
    :header-rows: 1
@@ -460,11 +463,11 @@ for the other three. After ``ring_rst_n`` rises, the master stays quiet for
 different times, the quiet time counts from the last release.
 
 The core resets may be separate. A request to an instance whose core is in
-reset gets status 1, and so can one in the first cycles after ``rst_n``
-rises, until the release has crossed into ``ring_clk``. Software retries a
-request that gets status 1. At power-up both resets are asserted together,
-each for at least its minimum length, and the master starts after the quiet
-time.
+reset gets status 1. A ring request whose header is on ``ring_in_*`` in the
+first four ``ring_clk`` cycles after ``rst_n`` rises may still get status 1,
+and a later one is served. Software retries a request that gets status 1.
+At power-up both resets are asserted together, each for at least its
+minimum length, and the master starts after the quiet time.
 
 Timing between instances
 ------------------------
@@ -501,9 +504,10 @@ runs with enable 0, takes no templates and discards the frames it receives.
 The parameter table is written only while the block is not busy, and a write
 while busy gets status 2. The block is busy from a frame's first cell until
 the frame's last detection has left, and a disabled frame makes it busy from
-its first cell to its last. While the camera streams, parameter writes must
-therefore fall between frames, and software retries a write that gets
-status 2. A write that is accepted is used from the next frame on.
+its first cell to its last. Each discarded feature beat also makes it busy
+for a cycle. While the camera streams, parameter writes must therefore fall
+between frames, and software retries a write that gets status 2. A write
+that is accepted is used from the next frame on.
 
 To change HEIGHT, COUNT or CONTROL while running, software first checks that
 COMMIT reads 0, so that a new update is never mixed with one that is still

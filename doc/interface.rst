@@ -181,9 +181,11 @@ frame runs with (see Configuration below).
    * - ``feat_tlast``
      - Last cell of a row (cell W-1)
 
-A frame that runs with enable 0 is accepted and discarded. ``feat_tready``
-is high for it, no rows are kept and no detections come out. In an enabled
-frame ``feat_tready`` falls while the line buffer has no free row.
+A frame that runs with enable 0 is accepted and discarded, and no rows are
+kept and no detections come out. In every frame ``feat_tready`` falls while
+the line buffer has no free row, which in a frame with enable 0 happens only
+at its first cell. While seven rows of earlier frames are held, it also falls
+for two cycles after the last cell of each row of a frame with enable 0.
 
 
 Template stream
@@ -214,9 +216,10 @@ One set is streamed for each output row that the block computes, in
 output-row order. An output row is pending once its six feature rows are in
 the line buffer, and it stays pending until its last group has been taken.
 ``tmpl_tready`` is high only while a pending row still needs a group and a
-template bank is free. With enable 0, or with no row pending, templates wait
-with ``tmpl_tready`` low. For example, with R = 8 and T = 20, a set is
-three groups of 576, 576 and 288 beats, and the set mark is on beat 0.
+template bank is free. A frame with enable 0 has no pending rows, so its
+templates wait with ``tmpl_tready`` low, while rows of earlier frames still
+take their groups. For example, with R = 8 and T = 20, a set is three
+groups of 576, 576 and 288 beats, and the set mark is on beat 0.
 
 
 Detection stream
@@ -382,11 +385,13 @@ data word is the read data, or 0 for a write.
      - No such register
 
 The data word of a response with a status other than 0 carries no
-information. A normal access is answered about 9 to 10 ``ring_clk`` cycles
-after the request header arrives at the addressed node. While the core is in
-reset, as seen through the synchronizer into ``ring_clk``, the node leaves
-the core alone and answers with status 1 within 6 ``ring_clk`` cycles after
-the data word of the request.
+information. At the rated clocks a normal access is answered with the
+response header on ``ring_out_*`` in the seventh or eighth ``ring_clk`` cycle
+after the one in which the request header was on ``ring_in_*``. While the
+core is in reset, as seen through the synchronizer into ``ring_clk``, the
+node leaves the core alone and answers with status 1, the response header on
+``ring_out_*`` within the sixth ``ring_clk`` cycle after the one in which the
+data word of the request was on ``ring_in_*``.
 
 Only one request may be in flight on the ring. The master sends the next
 request only after the response to the previous one has come back. A packet
@@ -492,8 +497,10 @@ ACTIVE, changes nothing and gets status 0. Every other address gets status
 
 The block is busy (STATUS[0]) while any frame row is in the line buffer, any
 pass or row is on its way from the sequencer to the detection port, or a
-frame is open at the feature input. A write to BIAS or SCORE while busy is
-refused with status 2. Reads of the parameter table are always served.
+frame is open at the feature input. It is also busy for one cycle within
+four cycles after each beat that the feature input takes, even a beat that
+it discards. A write to BIAS or SCORE while busy is refused with status 2.
+Reads of the parameter table are always served.
 
 Row limit
 ---------
@@ -609,8 +616,9 @@ released in either order. Each clears what it clears alone.
 After ``rst_n`` rises the streams may start in the first ``clk`` cycle, and
 the ready signals rise when the block can take a beat. The first feature
 beat must carry ``feat_tuser[0]`` = 1, or it counts as an error (see Stream
-errors). A ring request in the first cycles after ``rst_n`` rises may still
-get status 1, until the release has crossed into ``ring_clk``.
+errors). A ring request whose header is on ``ring_in_*`` in the first four
+``ring_clk`` cycles after ``rst_n`` rises may still get status 1, and a
+later one is served.
 
 
 Stream errors
@@ -651,7 +659,9 @@ that runs with enable 0.
 
 A frame that ends early is truncated. Output rows whose six feature rows were
 complete are computed and closed at the detection port as usual, and later
-rows are not computed. Only complete rows ever reach the sequencer.
+rows are not computed. Only complete rows ever reach the sequencer. Feature
+rows that no computed output row needs are freed, so a truncated frame leaves
+nothing in the line buffer.
 
 Template stream
 ---------------
@@ -675,13 +685,15 @@ Template stream
      - One error. Beats are discarded up to the next beat with
        ``tmpl_tuser[0]`` = 1.
 
-A beat counts at most one error here too. In every case the output row that
-was waiting for the failed group ends at that group. Its earlier groups are computed and scored, its detections
-leave as usual and the row is closed with ``det_tlast``. A row whose group 0
-failed sends its empty-row word. The next output row takes the newly marked
-set. For example, with T = 128 and R = 8, a missing ``tmpl_tlast`` in group 5
-of row 40 gives row 40 the detections of templates 0 to 39 only, and row 41
-starts with the next set mark.
+When a beat breaks more than one rule, its set mark is handled first, as in
+the feature stream. A beat counts at most one error here too. In every case
+the output row that was waiting for the failed group ends at that group. Its
+earlier groups are computed and scored, its detections leave as usual and the
+row is closed with ``det_tlast``. A row whose group 0 failed sends its
+empty-row word. The next output row takes the newly marked set. For example,
+with T = 128 and R = 8, a missing ``tmpl_tlast`` in group 5 of row 40 gives
+row 40 the detections of templates 0 to 39 only, and row 41 starts with the
+next set mark.
 
 
 Requests that meet
